@@ -1,0 +1,313 @@
+Yser-TQR interface
+==================
+
+The engine has one clock, one synchronous reset, an AXI4-Stream slave for
+tiles and configuration, an AXI4-Stream master for results and records, and
+scan ports. Every stream transfer is one 256-bit beat, taken in a cycle in
+which both ``tvalid`` and ``tready`` are high.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``clk``
+     - 1
+     - in
+     - 900 MHz functional clock, 100 MHz in scan shift
+   * - ``rst_n``
+     - 1
+     - in
+     - Synchronous reset, active low, at least 4 cycles
+   * - ``s_axis_tdata``
+     - 256
+     - in
+     - Packet beats
+   * - ``s_axis_tvalid``
+     - 1
+     - in
+     - Beat valid
+   * - ``s_axis_tready``
+     - 1
+     - out
+     - Beat accepted
+   * - ``s_axis_tlast``
+     - 1
+     - in
+     - Last beat of a packet
+   * - ``m_axis_tdata``
+     - 256
+     - out
+     - Packet beats
+   * - ``m_axis_tvalid``
+     - 1
+     - out
+     - Beat valid
+   * - ``m_axis_tready``
+     - 1
+     - in
+     - Beat accepted
+   * - ``m_axis_tlast``
+     - 1
+     - out
+     - Last beat of a packet
+   * - ``scan_en``
+     - 1
+     - in
+     - Scan shift enable, 0 in functional operation
+   * - ``scan_in``
+     - 24
+     - in
+     - Scan chain inputs
+   * - ``scan_out``
+     - 24
+     - out
+     - Scan chain outputs
+
+The stream ports keep the AXI4-Stream rules: ``m_axis_tvalid`` never falls
+and ``m_axis_tdata`` never changes while a beat waits for ``m_axis_tready``,
+except at reset. ``s_axis_tready`` may depend on the waiting beat's header
+(see the life cycle below), which the rules allow.
+
+Input packets
+-------------
+
+The first beat of every packet is its header. Bits [3:0] give the type.
+Fields not listed are ignored.
+
+.. list-table:: Configuration packet (one beat)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [3:0]
+     - 1
+   * - [10:4]
+     - M, tile rows (1 to 64)
+   * - [17:11]
+     - N, tile columns (1 to 64)
+   * - [18]
+     - Trace enable
+
+A configuration is valid when M >= 1, N >= 1 and M*N <= 64.
+
+.. list-table:: Tile packet (33 beats)
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Content
+   * - 0
+     - [3:0]
+     - 2
+   * - 0
+     - [9:4]
+     - Tile row i
+   * - 0
+     - [15:10]
+     - Tile column j
+   * - 1 + b, b = 0 to 31
+     - [32e+31:32e]
+     - Element (row floor(b/2), column 8*(b mod 2) + e), e = 0 to 7
+
+``tlast`` is high on the last beat of each packet and on no other.
+
+Output packets
+--------------
+
+.. list-table:: Result tile packet (33 beats)
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Content
+   * - 0
+     - [3:0]
+     - 8
+   * - 0
+     - [9:4], [15:10]
+     - i, j
+   * - 1 + b
+     - as the tile packet
+     - The factored tile: R on and above the diagonal of a diagonal tile, reflectors below it; reflectors in a whole tile below the diagonal; R rows in tiles right of the diagonal; updated data elsewhere
+
+.. list-table:: Tau packet (3 beats)
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Content
+   * - 0
+     - [3:0]
+     - 9
+   * - 0
+     - [9:4], [15:10]
+     - i, j
+   * - 1
+     - [32e+31:32e]
+     - tau e, e = 0 to 7
+   * - 2
+     - [32e+31:32e]
+     - tau 8+e
+
+.. list-table:: Trace record (one beat)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [3:0]
+     - 10
+   * - [5:4]
+     - Kernel: 0 GEQRT, 1 TSQRT, 2 UNMQR, 3 TSMQR
+   * - [11:6]
+     - i (GEQRT and UNMQR: k)
+   * - [17:12]
+     - k
+   * - [23:18]
+     - j (GEQRT and TSQRT: k)
+   * - [63:32]
+     - Dispatch cycle
+   * - [95:64]
+     - Completion cycle (the cycle after the kernel's last bank write)
+   * - [103:96]
+     - Longest reflector loop measured in the kernel, in cycles (0 for a kernel with no trailing update)
+
+.. list-table:: Error record (one beat)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [3:0]
+     - 11
+   * - [7:4]
+     - Error code, table below
+   * - [31:16]
+     - Bits [15:0] of the offending packet's header
+   * - [63:32]
+     - Cycle in which the error was found
+
+The error is found when the input port acts on the beat that shows it: the
+header (codes 1 to 5, and 7 for a configuration), the early ``tlast`` beat
+(code 6) or a tile's last beat without ``tlast`` (code 7). That is 0 to 2
+cycles after the beat is accepted, as the port's two-beat buffer holds it.
+
+.. list-table:: Status packet (one beat)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [3:0]
+     - 12
+   * - [10:4]
+     - M
+   * - [17:11]
+     - N
+   * - [18]
+     - ``range`` flag
+   * - [19]
+     - ``overflow`` flag
+   * - [20]
+     - ``underflow`` flag
+   * - [63:32]
+     - Cycle in which the packet was formed
+   * - [79:64]
+     - Number of kernels run
+
+Cycles are counted by a 32-bit counter that is cleared by reset and advances
+every cycle. It reads 0 in the first cycle in which ``s_axis_tready`` can be
+high after reset. Every record and the status packet is one beat with ``tlast``
+high.
+
+Matrix life cycle
+-----------------
+
+1. Idle. The engine accepts a configuration packet. A tile packet here is an
+   error (no configuration).
+2. Loading. A valid configuration starts a matrix. Tile packets are accepted
+   in any order. Each tile becomes present when its last beat is accepted, and
+   kernels are dispatched as soon as they are ready. A configuration packet in
+   this state is held: ``s_axis_tready`` stays low while its header waits, and
+   it is taken once the engine is idle again. Since the tiles queued behind it
+   cannot arrive, the engine then stays blocked until reset. A source must
+   therefore send every tile of a matrix before the next configuration.
+3. Factoring. Once all M*N tiles are present, ``s_axis_tready`` stays low for
+   every later beat until the engine is idle again.
+4. Draining. After the last kernel completes, the engine sends a result tile
+   packet for every tile in index order t = i*N + j. Each tile that holds
+   reflectors (j <= i and j < K) is followed by its tau packet. The status
+   packet is last, and the engine is idle once it has been accepted.
+
+Trace records (when enabled by the configuration) are sent after each kernel
+completes, and error records when an error is found. Both go out between
+packets and never inside one. While a trace record waits for
+``m_axis_tready``, at most four more can be queued, and no kernel is
+dispatched while the queue is full.
+
+Errors
+------
+
+A packet with an error has no effect: its beats are accepted and dropped
+through the one with ``tlast``, and an error record is sent. A tile left
+incomplete by an error is not present and must be sent again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Case
+   * - 1
+     - ``type``
+     - Header type is neither 1 nor 2
+   * - 2
+     - ``config``
+     - Configuration with M or N out of range or M*N > 64
+   * - 3
+     - ``idle``
+     - Tile packet while no matrix is configured
+   * - 4
+     - ``index``
+     - Tile packet with i >= M or j >= N
+   * - 5
+     - ``duplicate``
+     - Tile packet for a tile already present
+   * - 6
+     - ``short``
+     - ``tlast`` before the packet's last beat
+   * - 7
+     - ``long``
+     - No ``tlast`` on the packet's last beat; the following beats are dropped through the next ``tlast``
+
+Requests that meet
+------------------
+
+- Stream writes and kernel accesses on one bank in one cycle: the kernel's
+  access wins and the stream word waits in the write register. The input's
+  two-beat buffer absorbs the wait, and ``s_axis_tready`` falls only once
+  that buffer is full. Kernels touch only present tiles, and a stream beat only writes a
+  tile that is not present, so the outcome is the same in either order.
+- Stream reads of results never meet kernel accesses, because the drain
+  starts after the last kernel.
+- A tile packet during a factorization is accepted while its matrix still
+  has tiles outstanding (state 2). A configuration packet waits (state 2 and
+  3).
+- The order in which kernels are dispatched is free within the dependency
+  rules of the specification. Trace records come in dispatch order, and
+  results do not depend on it.
+
+Reset
+-----
+
+The engine has one clock domain, and the reset acts on all of it.
+``s_axis_tready`` and ``m_axis_tvalid`` fall one cycle after ``rst_n`` is
+first sampled low, so no port accepts or offers a transfer while the logic
+behind it is in reset. A beat accepted in the cycle in which ``rst_n`` is
+first low is dropped. An output packet cut by reset ends without ``tlast``.
+Counting the first cycle in which ``rst_n`` is sampled high as cycle 0, both
+ports stay closed until cycle 4 and then reopen, with the engine idle, the banks' contents undefined, all tiles not
+present and the cycle counter at zero. The minimum reset length is 4 cycles.

@@ -1,0 +1,102 @@
+Yser-TQR verification
+=====================
+
+The engine is verified against a bit-exact Python reference model. The model
+follows the specification's operation sequences with an exact binary32
+library, and writes the case files that the testbench reads. The testbench
+was written from the specification and the interface document alone. It
+sees the design only at its ports.
+
+Reference model
+---------------
+
+``model/test_model.py`` checks the model itself:
+
+- Q times R, rebuilt in float64 from the model's reflectors, gives back the
+  input to about 2e-7 relative, and the magnitudes of R match numpy's QR, for
+  shapes from 1x1 to 4x4.
+- The dependency checker accepts the reference order and other valid orders,
+  which give the same bits, and rejects orders that break a rule.
+- Packet encoders and decoders round-trip, and every case folder replays
+  through the model's matrix life cycle to its own expected files.
+
+The floating-point library is compared with exact rational arithmetic on
+edge-weighted operands (``tests/unit/test_fp32.py``).
+
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - Seven matrices back to back (2x2, 3x2, 1x3, 2x3, 1x1, 4x2, 3x3), trace on. Prints the update and loop figures
+   * - ``test=dense``
+     - One 4x4 matrix, trace on
+   * - ``test=reverse``
+     - Tiles in reverse order, and tile (1,1) last in a 3x3 (second review, S2)
+   * - ``test=edge``
+     - Zero column, zero diagonal, zero tiles, 1e-20 scaling, infinities, NaN, elements beyond the range, with their status flags (R5, S4)
+   * - ``test=errors``
+     - Every error code once, each followed by recovery
+   * - ``test=onetile``
+     - A 1x1 matrix timed at the ports: 15 chained loops show any extra loop cycle (R3)
+   * - ``test=backpressure +seed=1``
+     - Random stalls on both streams, with the next configuration waiting on a stalled drain (S5)
+   * - ``test=reset_in``, ``test=reset_kernel``, ``test=reset_out``, ``test=reset_power``
+     - Minimum-length resets in an input packet, in a kernel, in an output packet and at power-up, each followed by a beat in the first cycle the port can take it (R4)
+
+Every run compares results, tau values and status packets bit for bit,
+checks each trace record against the dependency rules, the bench's own cycle
+count and the kernel latency table, and holds the stream ports to the
+AXI4-Stream rules and the reset timing.
+
+Unit benches
+------------
+
+- FP units: every unit against the library on vectors weighted toward edge
+  cases, and a longer random run outside CI.
+- Slice: all four kernel kinds and a random mix of every operation, cycle by
+  cycle, against a model of eight slices and the tree.
+- Stream ports, scoreboard and reset tree: error cases, back-pressure, reset
+  in mid-packet and dispatch order with tiles in reverse order, on three
+  seeds each.
+- Engine smoke test: a 1x1 and a 2x2 matrix with random gaps and stalls.
+
+Other checks
+------------
+
+- Equivalence of the synthesized and placed netlists of both levels with the
+  RTL, with the scan enable held low.
+- Four-state simulation from an unknown start through a minimum reset: no
+  stream control output is unknown, and a 1x1 matrix comes back exact.
+- The floorplan check holds the placed design to its outline, utilization,
+  SLVT share, keep-outs, taps, pin sides, layers and order, macro order and
+  orientation, scan chains and routing layers.
+
+Known gaps
+----------
+
+- Mutant testing leaves four survivors that no bench run reaches:
+
+  - a stuck address bit 7 of the reflector bank, which only a matrix with a
+    reflector tile at index 32 or more shows. The shortest such matrix is
+    33x1, about 60,000 cycles, which the bench's 40 s budget cannot hold;
+  - a valid flag raised on idle control words of the panel schedule, which
+    carry the no-operation code and change nothing at the slices;
+  - a lost reset on a slice's operation delay line, whose last writes land
+    before any kernel can load the row file again;
+  - an error record's fields taken again at every later input beat. It
+    shows only when a second error waits behind a stalled output while the
+    bad packet's beats are dropped, and no run stalls the output during the
+    error case.
+
+- The bench does not fill the trace queue to test the dispatch stall, and
+  does not check the dispatch priority, which the interface leaves free.
+- Panel kernel latencies are checked against every count of zero-sigma
+  columns that the specification allows, because the bench cannot see
+  sigma. A latency error of a whole 47 cycles would pass.
+- The loop padded to 28 cycles by the reserve stages is not built, so the
+  review's run at a loop of 28 does not exist. A tile size of 8 is not built.
