@@ -1,0 +1,206 @@
+include tools/tools.mk
+
+BUILD   ?= build/flow
+RTL_DIR ?= rtl
+SLICE   := $(BUILD)/tqr_slice
+TOP     := $(BUILD)/tqr_engine
+export BUILD RTL_DIR
+
+RTL        := $(sort $(wildcard $(RTL_DIR)/*.sv))
+PLATFORM   := flow/platform.tcl
+SLICE_VIEWS = $(SLICE)/abstract/tqr_slice.lef $(SLICE)/abstract/tqr_slice_SS.lib \
+              $(SLICE)/abstract/tqr_slice_TT.lib $(SLICE)/abstract/tqr_slice_FF.lib
+
+.PHONY: all synth slice-synth top-synth slice-floorplan top-floorplan slice-pdn top-pdn \
+        slice-place top-place slice-report top-report slice-cts top-cts slice-groute top-groute \
+        slice-route top-route slice-eco top-eco slice-final top-final slice-gds top-gds \
+        slice-views top-bumps top-views slice-early top-early check-floorplan \
+        signoff-slice signoff-top signoff pictures ci clean FORCE
+
+all: top-gds
+
+synth: slice-synth top-synth
+
+# STAMPS
+# A stage runs again when the content of one of its inputs changes, not its date: the stamp holds
+# the hash of the inputs and is rewritten only when that hash changes.
+%.stamp: FORCE
+	@flow/stamp.sh $@ $(STAMP_INPUTS)
+
+# Runs a stage with its log in the level's logs folder: $(1) design, $(2) log name, $(3) command
+define run
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "$(1): $(2)"
+	@DESIGN=$(1) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || (tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1)
+endef
+
+# LEVEL STAGES
+# $(1) design, $(2) level folder, $(3) views of other levels, $(4) their layouts
+define level_stages
+$(2)/synth.stamp: STAMP_INPUTS = $(RTL) tools/synth.tcl $(PLATFORM) flow/$(1).cfg.tcl constraints/$(1).sdc $(3)
+$(2)/synth.stamp: $(3)
+$(2)/1_synth.v: $(2)/synth.stamp
+	$$(call run,$(1),1_synth,$(SYNTH_RUN) tools/synth.tcl)
+
+$(2)/floorplan.stamp: STAMP_INPUTS = $(2)/1_synth.v flow/floorplan.tcl flow/scan.tcl $(PLATFORM) \
+    flow/$(1).cfg.tcl constraints/$(1).sdc $(3)
+$(2)/floorplan.stamp: $(2)/1_synth.v $(3)
+$(2)/2_floorplan.odb: $(2)/floorplan.stamp
+	$$(call run,$(1),2_floorplan,$(FLOORPLAN_RUN) flow/floorplan.tcl)
+
+$(2)/pdn.stamp: STAMP_INPUTS = $(2)/2_floorplan.odb flow/pdn.tcl $(PLATFORM) flow/$(1).cfg.tcl $(3)
+$(2)/pdn.stamp: $(2)/2_floorplan.odb
+$(2)/3_pdn.odb: $(2)/pdn.stamp
+	$$(call run,$(1),3_pdn,$(PDN_RUN) flow/pdn.tcl)
+
+$(2)/place.stamp: STAMP_INPUTS = $(2)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/congestion.tcl \
+    $(PLATFORM) flow/$(1).cfg.tcl constraints/$(1).sdc $(3)
+$(2)/place.stamp: $(2)/3_pdn.odb
+$(2)/4_place.odb: $(2)/place.stamp
+	$$(call run,$(1),4_place,$(PLACE_RUN) flow/place.tcl)
+
+$(2)/report.stamp: STAMP_INPUTS = $(2)/4_place.odb flow/report.tcl $(PLATFORM) constraints/$(1).sdc $(3)
+$(2)/report.stamp: $(2)/4_place.odb
+$(2)/reports/4_place_func.summary.rpt: $(2)/report.stamp
+	$$(call run,$(1),4_place_func,STAGE=4_place SIGNOFF_MODE=func $(REPORT_RUN) flow/report.tcl)
+	$$(call run,$(1),4_place_shift,STAGE=4_place SIGNOFF_MODE=shift $(REPORT_RUN) flow/report.tcl)
+	@cat $$@
+
+$(2)/cts.stamp: STAMP_INPUTS = $(2)/4_place.odb flow/cts.tcl tools/hooks/cts_options.tcl $(PLATFORM) flow/$(1).cfg.tcl constraints/$(1).sdc $(3)
+$(2)/cts.stamp: $(2)/4_place.odb
+$(2)/5_cts.odb: $(2)/cts.stamp
+	$$(call run,$(1),5_cts,$(CTS_RUN) flow/cts.tcl)
+
+$(2)/groute.stamp: STAMP_INPUTS = $(2)/5_cts.odb flow/groute.tcl $(PLATFORM) flow/$(1).cfg.tcl constraints/$(1).sdc $(3)
+$(2)/groute.stamp: $(2)/5_cts.odb
+$(2)/6_groute.odb: $(2)/groute.stamp
+	$$(call run,$(1),6_groute,$(GROUTE_RUN) flow/groute.tcl)
+
+$(2)/route.stamp: STAMP_INPUTS = $(2)/6_groute.odb flow/route.tcl $(PLATFORM) flow/$(1).cfg.tcl constraints/$(1).sdc $(3)
+$(2)/route.stamp: $(2)/6_groute.odb
+$(2)/7_route.odb: $(2)/route.stamp
+	$$(call run,$(1),7_route,$(ROUTE_RUN) flow/route.tcl)
+
+$(2)/eco.stamp: STAMP_INPUTS = $(2)/7_route.odb flow/eco.tcl $(PLATFORM) flow/$(1).cfg.tcl constraints/$(1).sdc $(3)
+$(2)/eco.stamp: $(2)/7_route.odb
+$(2)/7_eco.odb: $(2)/eco.stamp
+	$$(call run,$(1),7_eco,$(ECO_RUN) flow/eco.tcl)
+
+$(2)/final.stamp: STAMP_INPUTS = $(2)/7_eco.odb flow/final.tcl $(PLATFORM) flow/$(1).cfg.tcl constraints/$(1).sdc $(3)
+$(2)/final.stamp: $(2)/7_eco.odb
+$(2)/8_final.odb $(2)/8_final.def $(2)/8_final.v $(2)/8_final.spef &: $(2)/final.stamp
+	$$(call run,$(1),8_final,$(FINAL_RUN) flow/final.tcl)
+	@cat $(2)/reports/8_final.summary.rpt
+
+$(2)/gds.stamp: STAMP_INPUTS = $(2)/8_final.def flow/gds.tcl flow/gds.py $(PLATFORM) flow/$(1).cfg.tcl $(4)
+$(2)/gds.stamp: $(2)/8_final.def $(4)
+$(2)/8_final.gds: $(2)/gds.stamp
+	$$(call run,$(1),8_gds,$(GDS_RUN) flow/gds.tcl)
+endef
+
+$(eval $(call level_stages,tqr_slice,$(SLICE),,))
+$(eval $(call level_stages,tqr_engine,$(TOP),$(SLICE_VIEWS),$(SLICE)/8_final.gds))
+
+# PARTITION VIEWS
+# LEF and one Liberty view a corner from the routed partition, each corner in a session of its own
+$(SLICE)/views.stamp: STAMP_INPUTS = $(SLICE)/8_final.odb $(SLICE)/8_final.spef flow/abstract.tcl $(PLATFORM) \
+    constraints/tqr_slice.sdc
+$(SLICE)/views.stamp: $(SLICE)/8_final.odb
+$(SLICE_VIEWS) &: $(SLICE)/views.stamp
+	$(call run,tqr_slice,9_views_SS,CORNER=SS $(VIEWS_RUN) flow/abstract.tcl)
+	$(call run,tqr_slice,9_views_TT,CORNER=TT $(VIEWS_RUN) flow/abstract.tcl)
+	$(call run,tqr_slice,9_views_FF,CORNER=FF $(VIEWS_RUN) flow/abstract.tcl)
+
+# SUPPLY SOURCES
+# Bump sources along the top's M9 straps, for sign-off's drop analysis and the flow's own
+$(TOP)/bumps.stamp: STAMP_INPUTS = $(TOP)/3_pdn.odb flow/bumps.tcl $(PLATFORM) flow/tqr_engine.cfg.tcl
+$(TOP)/bumps.stamp: $(TOP)/3_pdn.odb
+$(TOP)/sources_VDD.vsrc $(TOP)/sources_VSS.vsrc &: $(TOP)/bumps.stamp
+	$(call run,tqr_engine,3_bumps,$(BUMPS_RUN) flow/bumps.tcl)
+$(TOP)/final.stamp: $(TOP)/sources_VDD.vsrc
+
+# TARGETS BY LEVEL AND STAGE
+slice-synth: $(SLICE)/1_synth.v
+slice-floorplan: $(SLICE)/2_floorplan.odb
+slice-pdn: $(SLICE)/3_pdn.odb
+slice-place: $(SLICE)/4_place.odb
+slice-report: $(SLICE)/reports/4_place_func.summary.rpt
+slice-cts: $(SLICE)/5_cts.odb
+slice-groute: $(SLICE)/6_groute.odb
+slice-route: $(SLICE)/7_route.odb
+slice-eco: $(SLICE)/7_eco.odb
+slice-final: $(SLICE)/8_final.odb
+slice-gds: $(SLICE)/8_final.gds
+slice-views: $(SLICE_VIEWS)
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-bumps: $(TOP)/sources_VDD.vsrc
+top-place: $(TOP)/4_place.odb
+top-report: $(TOP)/reports/4_place_func.summary.rpt slice-report
+top-cts: $(TOP)/5_cts.odb
+top-groute: $(TOP)/6_groute.odb
+top-route: $(TOP)/7_route.odb
+top-eco: $(TOP)/7_eco.odb
+top-final: $(TOP)/8_final.odb
+top-gds: $(TOP)/8_final.gds
+
+# CHECKS
+slice-early: $(SLICE)/4_place.odb
+	$(SIGNOFF_RUN) run signoff/tqr_slice.toml --early $(SLICE)/4_place.def
+
+top-early: $(TOP)/4_place.odb
+	$(SIGNOFF_RUN) run signoff/tqr_engine.toml --early $(TOP)/4_place.def
+
+check-floorplan: $(SLICE)/4_place.odb $(TOP)/4_place.odb
+	$(call run,tqr_slice,check_floorplan,STAGE=4_place $(CHECK_RUN) flow/check_floorplan.tcl)
+	$(call run,tqr_engine,check_floorplan,STAGE=4_place $(CHECK_RUN) flow/check_floorplan.tcl)
+	@grep -h "^check" $(SLICE)/logs/check_floorplan.log $(TOP)/logs/check_floorplan.log
+
+# SIGN-OFF
+# One whole run at a time, the partition first: the top's levels check needs its verdict.
+signoff-slice: $(SLICE)/8_final.gds
+	$(SIGNOFF_RUN) run signoff/tqr_slice.toml --out build/signoff/slice_full -j 4
+
+signoff-top: $(TOP)/8_final.gds
+	$(SIGNOFF_RUN) run signoff/tqr_engine.toml --out build/signoff/top_full -j 4
+
+signoff: signoff-slice
+	$(MAKE) signoff-top
+
+# The top's hand-off netlist and parasitics are those that sign-off extracted from its layout.
+top-views: signoff-top
+	mkdir -p $(TOP)/views
+	cp build/signoff/top_full/layout/final.v $(TOP)/views/tqr_engine.v
+	cp build/signoff/top_full/parasitics/*.spef $(TOP)/views/
+
+pictures: $(SLICE)/8_final.def $(TOP)/8_final.def
+	$(call run,tqr_slice,picture,STAGE=8_final $(PICTURE_RUN) flow/picture.tcl)
+	$(call run,tqr_engine,picture,STAGE=8_final $(PICTURE_RUN) flow/picture.tcl)
+
+# Continuous integration: both levels through placement, their early sign-off and the floorplan check
+ci: slice-report top-report check-floorplan slice-early top-early
+
+FORCE:
+
+clean:
+	rm -rf $(BUILD)
+
+# TOP VIEWS
+# The top's LEF and one Liberty view a corner from its routed layout, each corner in a session of its own
+TOP_VIEWS = $(TOP)/abstract/tqr_engine.lef $(TOP)/abstract/tqr_engine_SS.lib \
+            $(TOP)/abstract/tqr_engine_TT.lib $(TOP)/abstract/tqr_engine_FF.lib
+$(TOP)/views.stamp: STAMP_INPUTS = $(TOP)/8_final.odb $(TOP)/8_final.spef flow/abstract.tcl $(PLATFORM) \
+    constraints/tqr_engine.sdc $(SLICE_VIEWS)
+$(TOP)/views.stamp: $(TOP)/8_final.odb
+$(TOP_VIEWS) &: $(TOP)/views.stamp
+	$(call run,tqr_engine,9_views_SS,CORNER=SS $(VIEWS_RUN) flow/abstract.tcl)
+	$(call run,tqr_engine,9_views_TT,CORNER=TT $(VIEWS_RUN) flow/abstract.tcl)
+	$(call run,tqr_engine,9_views_FF,CORNER=FF $(VIEWS_RUN) flow/abstract.tcl)
+
+top-abstract: $(TOP_VIEWS)
+
+# Every hand-off view of both levels
+handoff: slice-gds slice-views top-gds top-abstract top-views
+
+include tests/test.mk

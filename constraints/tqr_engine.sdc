@@ -1,0 +1,57 @@
+# MODE
+# func and shift are the sign-off modes. The layout flow runs in flow mode: the functional clock with
+# scan_en left free, which times the shift paths too and lets repair buffer the scan enable.
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}]
+set period [dict get {func 1111 shift 10000 flow 1111} $mode]
+
+# CLOCK
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 33 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# SCAN ENABLE
+if {$mode eq "func"} {
+    # scan_en is low in functional operation, so the scan-in paths of the muxed flops are not timed here.
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    # scan_en is high while the chains shift, so only the scan-in paths are timed at the test clock.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# STREAM PORTS
+# Both streams face the NoC router, counted from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set stream_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast}]
+set_input_delay {*}$outside -max 440 $stream_inputs
+set_input_delay {*}$outside -min 0 $stream_inputs
+
+set stream_outputs [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
+set_output_delay {*}$outside -max 440 $stream_outputs
+set_output_delay {*}$outside -min 0 $stream_outputs
+
+# HANDSHAKE, RESET AND SCAN PORTS
+# The ready signals run against their streams and take the 40% budget of the other ports.
+set control_inputs [get_ports {m_axis_tready rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -max [expr {0.40 * $period}] $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+
+set control_outputs [get_ports {s_axis_tready scan_out*}]
+set_output_delay {*}$outside -max [expr {0.40 * $period}] $control_outputs
+set_output_delay {*}$outside -min 0 $control_outputs
+
+# DERATES
+set_timing_derate -cell_delay -early 0.95
+set_timing_derate -cell_delay -late 1.05
+set_timing_derate -net_delay -early 0.95
+set_timing_derate -net_delay -late 1.05
+
+# The SRAM models are typical only, so their arcs get 10% either way.
+set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late 1.10 $sram_cells
