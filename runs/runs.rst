@@ -1,0 +1,127 @@
+Runs
+====
+
+One row for each run that decided something. WNS, TNS and hold are at SS
+(hold at FF once the clock tree exists) in the functional mode. Each run has
+a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow (tracks)
+     - DRC
+     - Cell area (um^2)
+   * - place-1
+     - ``tqr_slice``
+     - placement
+     - +42.5
+     - 0
+     - -6.4 (ideal clock)
+     - not routed
+     - not routed
+     - 2,799
+   * - place-1
+     - ``tqr_engine``
+     - placement, global route
+     - -57.5
+     - -0.99
+     - -6.4 (ideal clock)
+     - 1,978
+     - not routed
+     - not recorded
+   * - bench-1
+     - ``tqr_engine``
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
+   * - xprop-1
+     - both
+     - four-state reset, equivalence
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-slice-1
+     - ``tqr_slice``
+     - routed, whole sign-off
+     - +45.8
+     - 0
+     - -14.8
+     - 0
+     - 0
+     - 3,433.5
+   * - signoff-slice-2
+     - ``tqr_slice``
+     - routed, whole sign-off
+     - +28.8
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 3,480.2
+   * - signoff-top-1
+     - ``tqr_engine``
+     - routed, sign-off stopped at 1,750 s
+     - -44.8
+     - -0.40
+     - passed
+     - 0
+     - not reached
+     - not recorded
+   * - own-checks-1
+     - both
+     - scan flush of all 24 chains, flat timing, clock report
+     - -48.9 (flat)
+     - -0.46 (flat)
+     - +11.2 (flat, FF)
+     -
+     -
+     -
+   * - signoff-slice-3
+     - ``tqr_slice``
+     - routed, whole sign-off
+     - +37.4
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 3,479.2
+   * - signoff-top-2
+     - ``tqr_engine``
+     - routed, sign-off without drc, mutants, levels, goals, record
+     - -42.0
+     - -0.22
+     - +12.3
+     - 25 at global route, 0 after detailed route
+     - 0 router markers; drc not reported
+     - not recorded
+   * - place-2
+     - ``tqr_engine``
+     - placement and global route in CI's flow, clean build
+     - -102.9
+     - -1.32
+     - +21.8 (ideal clock)
+     - 7
+     - not routed
+     - not recorded
+   * - signoff-slice-4
+     - ``tqr_slice``
+     - routed, whole sign-off, only record failing
+     - +37.4
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 3,479.2

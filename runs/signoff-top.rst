@@ -1,0 +1,69 @@
+Run signoff-top-1: first whole sign-off of the top
+==================================================
+
+The routed top, with the routed partition's views, went through sign-off
+until the run was stopped at 1,750 s, when the layout was rebuilt. The
+report excerpt is ``top_full_1_signoff.txt``.
+
+- ``equiv`` and ``rtl``: the clock pins of three SRAMs (banks 0, 2 and 5)
+  were left unconnected. The SRAM clock pins are taken off the clock net
+  before the tree is built and hung on the register tree after it, and three
+  reconnections were lost. With those banks unclocked, the workload failed on
+  the final netlist, so ``power`` and ``ir`` could not run either.
+- ``slack``: setup at SS in the functional mode misses by 44.8 ps on 22
+  endpoints, all from the tree root's result register into the first stage
+  of the scale multiplier (``u_reduce.u_root.result`` to
+  ``u_reduce.u_scale.s1_product``). Flat timing of the same layout read
+  -48.9 ps on the same paths.
+- Lock, size, design, placement, structure, grid, crossings, bench, macros,
+  coverage, LVS, parasitics, electrical and corners passed.
+
+Fix: the SRAM clock reconnection was mended in the clock tree stage. The
+multiplier's first stage is the next RTL change: its product can be
+registered in carry-save form, as the adder's stages were rebalanced.
+
+Run signoff-top-2
+-----------------
+
+The layout was rebuilt with the SRAM clocks hung on the ungated tree (commit
+1d2624f) and the whole sign-off ran again. The excerpt is
+``top_full_2_signoff.txt``.
+
+- Passed: lock, placement, size, structure, design, grid, equiv, crossings,
+  LVS, bench, parasitics, electrical, corners, macros, power, rtl, ir (1.08%
+  on VDD, 1.04% on VSS, against 2%), exceptions, clocks, constrained, sdc,
+  coverage, routing and gatesim.
+- Failed: ``slack`` setup/func/SS, -42.0 ps on 12 endpoints (TNS -0.223 ns),
+  the same root-to-scale paths. The scale registers are clocked 55 ps
+  before the root registers, and the multiplier's first stage holds about
+  1,080 ps of logic.
+- Not reported: the run ended at about 2,800 s, with drc at 79 of its 225
+  windows (125 a few minutes later), mutants, levels, goals and record still
+  running, when the session that started it ended. These five checks stand
+  open for the next whole run.
+
+Global route before this run went from 1,978 tracks of overflow (place-1)
+to 7 at placement and 25 after repair at global route, and detailed routing
+ended with no violation. The causes were slice 1's read and write buses
+crossing in the edge channel with their bits reversed against the SRAM
+pins, via stacks that left wide M6 pads over the banks, and a repair step
+at global route that inserted 14,699 buffers against crosstalk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-top-1
+     - signoff-top-2
+   * - Setup at SS, functional (ps)
+     - -44.8 (22 endpoints)
+     - -42.0 (12 endpoints)
+   * - Hold at FF (ps)
+     - met
+     - +12.3
+   * - Static drop, VDD
+     - not run
+     - 1.08%
+   * - Failing checks
+     - equiv, rtl, slack; power and ir could not run
+     - slack
