@@ -31,6 +31,15 @@ set_design_rules -same_polarity
 # CONSTRAINTS
 set ::env(SIGNOFF_MODE) func
 read_sdc -read_dir /opt/signoff constraints/$design.sdc
+# A level's own margins for synthesis alone; a level without a derate of its own keeps that of
+# its constraints.
+if {[info exists synth_late_derate]} {
+    set_timing_derate -cell_delay -late $synth_late_derate
+    set_timing_derate -net_delay -late $synth_late_derate
+}
+foreach {registers margin} $synth_path_margins {
+    set_path_margin $margin -to [get_cells $registers]
+}
 
 # BUILD
 set_thread_count $threads
