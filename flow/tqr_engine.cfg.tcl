@@ -7,6 +7,14 @@ set vt_list {LVT RVT SLVT}
 set macros {fakeram7_256x256 fakeram_256x128}
 set blocks {tqr_slice}
 
+# SYNTHESIS
+# Placement read the tree's adders, the tau multiply and the scalar unit 80 to 100 ps late where
+# synthesis had timed them as met, so synthesis times the top with a late derate 5% above that of
+# the constraints. The tau multiply follows the tree root's register in the same cycle and gets a
+# further margin, in ps.
+set synth_late_derate 1.10
+set synth_path_margins {u_reduce.u_scale.s1_product* 150}
+
 # FLOORPLAN
 # West half from the edge inward, each bank with its orientation. A channel follows the partitions
 # and each MY bank, so every channel is faced by the pins of the banks beside it. The east half

@@ -5,6 +5,9 @@ set vt_list {LVT RVT}
 set macros {}
 set blocks {}
 
+# SYNTHESIS
+set synth_path_margins {}
+
 # FLOORPLAN
 # Cell area with scan flops over the core. The slab's shape follows from the strip: four slabs stacked
 # on each side of the center must fill the strip's height, and the strip is four times as wide as high.
