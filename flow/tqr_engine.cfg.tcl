@@ -10,10 +10,14 @@ set blocks {tqr_slice}
 # SYNTHESIS
 # Placement read the tree's adders, the tau multiply and the scalar unit 80 to 100 ps late where
 # synthesis had timed them as met, so synthesis times the top with a late derate 5% above that of
-# the constraints. The tau multiply follows the tree root's register in the same cycle and gets a
-# further margin, in ps.
+# the constraints. The adders' second stages and the multiply's first stage, which takes the whole
+# 24 x 24 product, still came out 20 to 40 ps late after routing, and get further margins in ps.
+# The multiply's second stage had 199 ps to spare.
 set synth_late_derate 1.10
-set synth_path_margins {u_reduce.u_scale.s1_product* 150}
+set synth_path_margins {
+    u_reduce.u_scale.s1_product*  350
+    *u_add.result*                100
+}
 
 # FLOORPLAN
 # West half from the edge inward, each bank with its orientation. A channel follows the partitions
