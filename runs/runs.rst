@@ -3,7 +3,10 @@ Runs
 
 One row for each run that decided something. WNS, TNS and hold are at SS
 (hold at FF once the clock tree exists) in the functional mode. Each run has
-a record beside this file.
+a record beside this file. The runs up to signoff-slice-4 were made from an
+earlier history of this repository whose commits were not kept, so the
+commit names in their records are not found here. The design they judged is
+the one committed here, except where their records name a later change.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +128,30 @@ a record beside this file.
      - 0
      - 0
      - 3,479.2
+   * - place-3
+     - ``tqr_engine``
+     - placement and global route, synthesis with margins
+     - -7.3
+     - -0.016
+     - +19.9 (ideal clock)
+     - 5
+     - not routed
+     - 77,783 (with macros and partitions)
+   * - signoff-slice-5
+     - ``tqr_slice``
+     - routed, whole sign-off, SIGNOFF PASS
+     - +37.4
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 3,479.2
+   * - own-checks-2
+     - both
+     - scan flush of all 26 chains, flat timing, clock report
+     - +12.9 (flat)
+     - 0 (flat)
+     - +8.1 (flat, FF)
+     -
+     -
+     -

@@ -72,3 +72,17 @@ power checks). The 7 figures that were there lay within 2%. The missing
 ones were then recorded from runs of the checks that give them (bench,
 size, exceptions, routing, slack and constrained), so ``runs/signoff.csv``
 holds all 14. A whole run that shows SIGNOFF PASS has not been made yet.
+
+Run signoff-slice-5
+-------------------
+
+The partition was rebuilt from a clean build folder with the flow of place-3
+and went through the whole sign-off with ``--record`` (excerpt
+``slice_full_5_signoff.txt``). Every check passed, and the verdict is
+SIGNOFF PASS. The 14 recorded figures are the same as those of
+signoff-slice-3 and signoff-slice-4 (setup +37.4 ps, hold +10.8 ps, 18,595
+cells, 2.97 mW), so the rebuilt layout matches the earlier one and
+``runs/signoff.csv`` did not change. The bench's runs took 44 s in all
+under this run, with the top's flow and own checks running beside it; the
+bench stays within its twelve runs, and the time only slows gatesim and
+mutants.
