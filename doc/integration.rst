@@ -45,7 +45,7 @@ Outline and pins
 ----------------
 
 The die is 656.640 x 160.512 um. Stream, clock and reset pins lie in the middle
-third of the north edge, on M5 and M7. Scan pins lie on the north edge
+third of the north edge, on M7. Scan pins lie on the north edge
 between the partitions and that middle third: chains 0 to 7 and 16 to 19 on
 the west, the rest on the east. The south edge has no pins, so the next
 engine can abut it.
