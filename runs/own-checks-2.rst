@@ -52,8 +52,10 @@ partition's netlist and parasitics from its sign-off run.
      - 84.8
      - 11.4
 
-The top's port registers now lie within 23.0 ps of their mean at SS, inside
-the 30 ps that sign-off allows on ASAP7 (38.3 ps in own-checks-1).
+The top's port registers now lie within 23.0 ps of their mean at SS (38.3 ps
+in own-checks-1), inside the 30 ps that the flow's clock tree aims at. Sign-off
+allows 5% of the period on ASAP7 (55.6 ps), and not 30 ps as own-checks-1
+read it.
 
 .. list-table::
    :header-rows: 1

@@ -70,7 +70,7 @@ The partition keeps its settings, and its layout came out unchanged.
      - -40.8 (root into multiply)
      - +12.6 (tree level 2 into root)
 
-Place-3 is the layout that signoff-top-3 judged. The highest M6 use over a
+Place-3 is the layout that signoff-top-3 to signoff-top-5 judged. The highest M6 use over a
 bank at placement is 43.4% (bank 1), and the reflector bank has 36.1%. The
 SLVT share is 3.1% of the top's placed cells, and the floorplan check passed
 on both levels.

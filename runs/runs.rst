@@ -155,3 +155,21 @@ the one committed here, except where their records name a later change.
      -
      -
      -
+   * - signoff-top-3, -4
+     - ``tqr_engine``
+     - routed, whole sign-off, stopped (stale pending row; drc too slow at four jobs)
+     - +29.9
+     - 0
+     - +12.3
+     - 0 after detailed route
+     - not reported
+     - 9,498.7 (own cells)
+   * - signoff-top-5
+     - ``tqr_engine``
+     - routed, whole sign-off, only drc failing
+     - +29.9
+     - 0
+     - +12.3
+     - 0 after detailed route
+     - 2,777 V6 spacing markers in 225 of 1,122 windows
+     - 9,498.7 (own cells)

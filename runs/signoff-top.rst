@@ -67,3 +67,52 @@ at global route that inserted 14,699 buffers against crosstalk.
    * - Failing checks
      - equiv, rtl, slack; power and ir could not run
      - slack
+
+Runs signoff-top-3 to signoff-top-5
+-----------------------------------
+
+The top was rebuilt with the synthesis margins of place-3 and judged three
+times on the same layout, with the routed partition of signoff-slice-5. The
+excerpt of the last run is ``top_full_5_signoff.txt``.
+
+- signoff-top-3 (``-j 4``) was stopped at 2,114 s. Setup at SS now passed,
+  and ``slack`` failed only because the pending list still held the row of
+  the earlier setup miss, under which nothing failed any more. The rows of
+  the setup miss, the flat setup miss and the record were removed.
+- signoff-top-4 (``-j 4``) passed every check up to ``ir`` and was stopped
+  at 3,540 s, because ``drc`` had judged 57 of its 225 windows in an hour
+  and would have taken about three hours more with four jobs.
+- signoff-top-5 ran with ``-j 10``. Every check passed but ``drc`` (verdict SIGNOFF
+  FAIL): 2,777 markers of ``V6.S.1-2-3`` (45 nm between V6 cuts) in 225 of
+  the die's 1,122 windows, which stock blocks do not have. The DEF shows the
+  cause: the grid's M5-to-M8 via stacks use V6 cuts of 32 nm at a 66 nm
+  pitch, 34 nm apart. The partition's grid had met this rule with a cut
+  pitch of 78 nm, which the top's stacks now get too
+  (``flow/pdn.tcl``). ``levels``, ``goals`` (553 and 20 cycles) and
+  ``mutants`` passed, and the 14 figures were recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-top-2
+     - signoff-top-5
+   * - Setup at SS, functional (ps)
+     - -42.0 (12 endpoints)
+     - +29.9
+   * - Hold at FF (ps)
+     - +12.3
+     - +12.3
+   * - Static drop, VDD and VSS
+     - 1.08%, 1.04%
+     - 1.09%, 1.04%
+   * - Failing checks
+     - slack; drc, mutants, levels, goals and record not reported
+     - drc (V6 cut spacing in the grid)
+
+The bench's runs took 42 s in all inside this run (46 s in signoff-top-4).
+The ``rtl`` check proved all but 42 of its 37,718 compare points; those 42,
+in the tau multiply's first-stage registers, rest on 20,000 random cycles.
+The ``equiv`` check on the final netlist and the project's own
+equivalence run on the placed netlist have no such exception, both with
+``scan_en`` held at 0.
