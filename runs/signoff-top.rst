@@ -116,3 +116,16 @@ in the tau multiply's first-stage registers, rest on 20,000 random cycles.
 The ``equiv`` check on the final netlist and the project's own
 equivalence run on the placed netlist have no such exception, both with
 ``scan_en`` held at 0.
+
+Grid cuts after signoff-top-5
+-----------------------------
+
+With the 78 nm cut pitch in the grid script, the top was rebuilt from the
+grid on. The grid's via shapes changed placement, and the flow's final
+report read setup misses of up to 28 ps on functional paths (from slice 6's
+outputs, into the tau multiply and in the loop monitor), against
++12.6 ps before. The grid script was set back, and the ECO stage now spreads
+the routed top's V6 arrays instead: each M5-to-M8 stack keeps two rows of
+one cut at a 78 nm pitch, and no wire moves. The rebuilt top reproduced
+place-3 (the same slacks in the flow's final report), and its DEF shows the
+V6 arrays at 46 nm spacing. signoff-top-6 judges this layout.
