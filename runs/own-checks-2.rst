@@ -76,3 +76,7 @@ read it.
 Not checked: the cell models that the scan flush builds from Liberty were not
 compared with the kit's in a second simulator, and only the shift path is
 exercised. Flat timing checks setup at SS and hold at FF only.
+
+Flat timing and the clock report were run again on the top after its grid
+cuts were spread in the ECO stage (the layout of signoff-top-6): setup at SS
++12.9 ps, hold at FF +8.4 ps in both modes, and the same clock figures.
