@@ -79,4 +79,6 @@ exercised. Flat timing checks setup at SS and hold at FF only.
 
 Flat timing and the clock report were run again on the top after its grid
 cuts were spread in the ECO stage (the layout of signoff-top-6): setup at SS
-+12.9 ps, hold at FF +8.4 ps in both modes, and the same clock figures.
++12.9 ps, hold at FF +8.4 ps in both modes. The clock figures at SS stayed
+the same, and at FF the top's own registers read 241.3 / 257.3 / 328.8 ps
+(skew 87.4 ps, port registers within 11.3 ps of their mean).
