@@ -59,7 +59,7 @@ First review
      - One feed point per bump left the top above its 2% share of the static drop
      - serious
      - Feed points along the M9 straps under each bump's 16 um pad
-     - Sign-off IR of the top at the workload's power (not run yet)
+     - Sign-off IR of the top at the workload's power: 1.17% (signoff-top-6)
    * - R9
      - Strict alternation of dot and update cycles needs an odd loop, and the head was counted short
      - minor
@@ -97,7 +97,7 @@ Second review
      - The top's IR analysis counts the SRAMs but not the partitions' current
      - serious
      - Each partition instance is loaded with its own workload power in the top's analysis, and a partition with no power fails the run
-     - Sign-off IR of the top (not run yet)
+     - Sign-off IR of the top with each partition at its own workload power: 1.17% (signoff-top-6)
    * - S4
      - Sixteen elements of 2^63 overflow the norm, and tiny trailing elements flush to a zero norm, both without a flag
      - serious

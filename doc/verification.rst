@@ -79,7 +79,8 @@ Other checks
 Known gaps
 ----------
 
-- Mutant testing leaves four survivors that no bench run reaches:
+- Mutant runs at the top leave up to four survivors that no bench run reaches
+  (three in signoff-top-6):
 
   - a stuck address bit 7 of the reflector bank, which only a matrix with a
     reflector tile at index 32 or more shows. The shortest such matrix is

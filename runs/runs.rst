@@ -173,3 +173,12 @@ the one committed here, except where their records name a later change.
      - 0 after detailed route
      - 2,777 V6 spacing markers in 225 of 1,122 windows
      - 9,498.7 (own cells)
+   * - signoff-top-6
+     - ``tqr_engine``
+     - routed, grid cuts spread by ECO, whole sign-off, SIGNOFF PASS
+     - +29.9
+     - 0
+     - +12.3
+     - 0 after detailed route
+     - 0 judged markers in 225 of 1,122 windows
+     - 9,498.7 (own cells)

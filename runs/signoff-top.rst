@@ -129,3 +129,12 @@ the routed top's V6 arrays instead: each M5-to-M8 stack keeps two rows of
 one cut at a 78 nm pitch, and no wire moves. The rebuilt top reproduced
 place-3 (the same slacks in the flow's final report), and its DEF shows the
 V6 arrays at 46 nm spacing. signoff-top-6 judges this layout.
+
+signoff-top-6 ran with ``-j 12`` (excerpt ``top_full_6_signoff.txt``).
+Every check passed, ``drc`` among them with no V6 spacing marker in its
+225 windows, and the verdict is SIGNOFF PASS. The 14 recorded figures are
+those of signoff-top-5 (setup +29.9 ps, hold +12.3 ps, 104.6 mW at the
+workload), so ``runs/signoff.csv`` did not change. With fewer V6 cuts the
+drop rose from 1.09% to 1.17% on VDD and from 1.04% to 1.09% on VSS, against
+2%. Mutants: 29 of 30 caught (control 18 of 20), with three of the known
+survivors.
