@@ -159,11 +159,16 @@ check-floorplan: $(SLICE)/4_place.odb $(TOP)/4_place.odb
 
 # SIGN-OFF
 # One whole run at a time, the partition first: the top's levels check needs its verdict.
+# Parallel jobs of the two runs: the top's drc judges 1,122 windows and needs about ten jobs to
+# finish within an hour and a half; the partition's run needs 20 to 30 GB at six.
+SIGNOFF_JOBS_SLICE ?= 6
+SIGNOFF_JOBS_TOP   ?= 12
+
 signoff-slice: $(SLICE)/8_final.gds
-	$(SIGNOFF_RUN) run signoff/tqr_slice.toml --out build/signoff/slice_full -j 4
+	$(SIGNOFF_RUN) run signoff/tqr_slice.toml --out build/signoff/slice_full -j $(SIGNOFF_JOBS_SLICE)
 
 signoff-top: $(TOP)/8_final.gds
-	$(SIGNOFF_RUN) run signoff/tqr_engine.toml --out build/signoff/top_full -j 4
+	$(SIGNOFF_RUN) run signoff/tqr_engine.toml --out build/signoff/top_full -j $(SIGNOFF_JOBS_TOP)
 
 signoff: signoff-slice
 	$(MAKE) signoff-top
