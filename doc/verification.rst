@@ -38,9 +38,9 @@ Testbench runs
    * - ``test=reverse``
      - Tiles in reverse order, and tile (1,1) last in a 3x3 (second review, S2)
    * - ``test=edge``
-     - Zero column, zero diagonal, zero tiles, 1e-20 scaling, infinities, NaN, elements beyond the range, with their status flags (R5, S4)
+     - Zero column, zero diagonal, zero tiles, 1e-20 scaling, infinities, NaN, elements beyond the range, with their status flags (R5, S4); a pair sum that rounds into the next binade, an infinity against a finite sum one binade below it, and a tile whose columns cancel down to ties in the FMAs' rounding
    * - ``test=errors``
-     - Every error code once, each followed by recovery
+     - Every error code once, each followed by recovery, then two bad packets back to back; random stalls on both streams, and each error record held at the output for 12 cycles
    * - ``test=onetile``
      - A 1x1 matrix timed at the ports: 15 chained loops show any extra loop cycle (R3)
    * - ``test=backpressure +seed=1``
@@ -79,44 +79,52 @@ Other checks
 Known gaps
 ----------
 
-- Mutant runs at the top leave up to four survivors that no bench run reaches
-  (three in signoff-top-6):
+Mutant survivors. The mutants that earlier sign-off runs left were answered
+where a test can reach them:
 
-  - a stuck address bit 7 of the reflector bank, which only a matrix with a
-    reflector tile at index 32 or more shows. The shortest such matrix is
-    33x1, about 60,000 cycles, which the bench's 40 s budget cannot hold;
-  - a valid flag raised on idle control words of the panel schedule, which
-    carry the no-operation code and change nothing at the slices;
-  - a lost reset on a slice's operation delay line, whose last writes land
-    before any kernel can load the row file again;
-  - an error record's fields taken again at every later input beat. It
-    shows only when a second error waits behind a stalled output while the
-    bad packet's beats are dropped, and no run stalls the output during the
-    error case.
+- the slice's pair adder: bit 1 of the exponent after a rounding carry
+  stuck at 1, and its infinity flag stuck at 0 (an infinity against a
+  finite operand one binade below it then takes the ordinary path and
+  comes out finite); and one select of the FMA's trailing-zero count
+  inverted, which changes the sticky bit of a sum whose lowest set bit is
+  the lowest bit of the FMA's window. Three matrices of ``test=edge`` now
+  reach them. The mutated builds of the partition's sign-off run
+  (signoff-slice-5) were run again on the new cases, and ``test=edge``
+  fails under each of the three and passes without them (run bench-2);
+- the input unit: an error record's fields taken again at every later
+  input beat. ``test=errors`` now holds each record at the output and ends
+  with two bad packets back to back. A build with this change made by hand
+  in the RTL fails the run, and the unchanged RTL passes (run bench-2).
 
-- The partition's own mutant run, through the top's bench, leaves five
-  survivors of 30 (90% caught, against 85%). No test was added for them
-  yet. The likely reasons below come from a short reading of the RTL and
-  were not confirmed by a run:
+The survivors below have no test. The reasons come from reading the RTL
+and were not proved by a tool:
 
-  - bit 1 of the pair adder's exponent after a rounding carry stuck at 1.
-    It shows only when a pair sum rounds up into the next binade with that
-    exponent bit clear, which the bench's data may never do;
-  - the pair adder's infinity flag stuck at 0. Infinite operands then take
-    the normal path, which may overflow to the same infinity;
-  - one select of the FMA's zero count inverted, which changes the count
-    only for some patterns of low product bits;
-  - the operand registers loading on a word whose tag asks for them without
-    its valid flag. Such a word probably repeats one already loaded;
-  - a lost reset on a stage of the slice's control pipeline, whose contents
-    are probably rewritten before they are read after a reset.
+- at the top, a stuck address bit 7 of the reflector bank. Only a matrix
+  with a reflector tile at index 32 or more shows it; the shortest is 33x1
+  (or 5x8), about 60,000 cycles, which the bench's 40 s budget cannot hold;
+- at the top, a valid flag raised on idle control words of the panel
+  schedule, which carry the no-operation code and change nothing at the
+  slices;
+- a lost reset on a stage of the slice's control pipeline (the operation
+  delay line at the top, the partial-sum valid line in the partition's
+  run). These lines shift in zeros while the operation valid is in reset,
+  so what a reset leaves in them comes out within four cycles of its end:
+  a delayed write into the row file, which every kernel loads afresh before
+  it reads, or a partial-sum valid into the idle tree. The reading found
+  nothing that acts on either before the next kernel, but this was not
+  proved;
+- the slice's operand registers loading on a word whose tag asks for them
+  without its valid flag. The tag and data registers ahead of them load
+  only on a valid word, so such a load repeats the last word that was
+  loaded with its valid flag into the register that already holds it.
 
 - The bench does not fill the trace queue to test the dispatch stall, and
   does not check the dispatch priority, which the interface leaves free.
 - Panel kernel latencies are checked against every count of zero-sigma
   columns that the specification allows, because the bench cannot see
   sigma. A latency error of a whole 47 cycles would pass.
-- The eleven runs take about 45 s in all, above the 40 s that keeps the
-  gate-level and mutant runs short. The pending list gives the profile.
+- The eleven runs take 41 to 46 s in all inside sign-off runs, above the
+  40 s that keeps the gate-level and mutant runs short. The pending list
+  gives the profile.
 - The loop padded to 28 cycles by the reserve stages is not built, so the
   review's run at a loop of 28 does not exist. A tile size of 8 is not built.

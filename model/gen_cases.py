@@ -217,7 +217,53 @@ def edge():
     tiles = source.tiles(1, 1)
     tiles[0, 0][12][0] = fp32.PLUS_INF
     case.matrix("infinite in slice 6", 1, 1, tiles, flags=(True, True, False))
+
+    # Column 0 is (0, 1, 1, 1, 1, 0, ...): norm 2, tau 1 and v = 0.5 in rows 1 to 4.
+    # Column 1 then meets slice 0's pair adder as (2 - 2^-23) + 0.75 * 2^-23, which rounds up
+    # into the next binade (a rounding carry to 2.0, exponent 128).
+    tiles = source.tiles(1, 1)
+    for g in range(SIZE):
+        tiles[0, 0][g][0] = fp32.from_float(1.0) if 1 <= g <= 4 else 0
+        tiles[0, 0][g][1] = 0
+    tiles[0, 0][0][1] = 0x3FFFFFFF
+    tiles[0, 0][1][1] = fp32.from_float(1.5 * 2.0 ** -23)
+    case.matrix("pair sum rounding carry", 1, 1, tiles, flags=none)
+
+    # Column 0 is (2^-20, 1, 0, ...), so v(1) is just below 1. Column 1 then meets slice 0's
+    # pair adder as +inf and -1.9 * 2^127 * v(1), whose exponent is one below the infinity's:
+    # the sum is +inf, which the ordinary path of the adder would not give.
+    tiles = source.tiles(1, 1)
+    for g in range(SIZE):
+        tiles[0, 0][g][0] = 0
+        tiles[0, 0][g][1] = 0
+    tiles[0, 0][0][0] = fp32.from_float(2.0 ** -20)
+    tiles[0, 0][1][0] = fp32.from_float(1.0)
+    tiles[0, 0][0][1] = fp32.PLUS_INF
+    tiles[0, 0][1][1] = fp32.from_float(-1.9 * 2.0 ** 127)
+    case.matrix("infinity against 2^127", 1, 1, tiles, flags=(True, False, False))
+
+    # Columns 1 to 15 are column 0 times a factor, each element moved by up to 4 units in the
+    # last place. Reflector 0 then cancels them down to a few units in the last place, and
+    # some of these updates round a tie, or just above one, whose lowest bit is the lowest
+    # bit of the FMA's sum: the sticky bit then depends on the count of trailing zeros.
+    tiles = {(0, 0): cancelling_tile(source)}
+    case.matrix("cancellation", 1, 1, tiles, flags=none)
     return case
+
+
+def cancelling_tile(source):
+    draw = source.random
+    column = [fp32.from_float(draw.choice((1.0, -1.0)) * (1.0 + draw.random())
+                              * 2.0 ** draw.randint(-3, 3)) for _ in range(SIZE)]
+    tile = [[0] * SIZE for _ in range(SIZE)]
+    for g in range(SIZE):
+        tile[g][0] = column[g]
+    for c in range(1, SIZE):
+        factor = draw.choice((1.0, -1.0)) * (1.0 + draw.random()) * 2.0 ** draw.randint(-2, 2)
+        for g in range(SIZE):
+            moved = 1.0 + draw.randint(-4, 4) * 2.0 ** -23
+            tile[g][c] = fp32.from_float(fp32.to_float(column[g]) * factor * moved)
+    return tile
 
 
 def errors():
@@ -249,7 +295,12 @@ def errors():
 
     case.bad_packet(tm.CODE_TYPE, [(0, 0x5 | 1 << 4), (1, 0)])
     case.matrix("final", 1, 1, source.tiles(1, 1))
-    case.notes = ", error codes in order: 3 2 4 5 6 7 1"
+
+    # Two bad packets back to back: the second one's record waits while its dropped beats are
+    # accepted, as long as the first record stands at the output.
+    case.bad_packet(tm.CODE_TYPE, [(0, 0x7 | 1 << 4), (1, 0)])
+    case.bad_packet(tm.CODE_IDLE, tm.tile_packet(0, 1, garbage()))
+    case.notes = ", error codes in order: 3 2 4 5 6 7 1 1 3"
     return case
 
 

@@ -47,6 +47,15 @@ the one committed here, except where their records name a later change.
      -
      -
      -
+   * - bench-2
+     - both
+     - RTL bench, mutants
+     -
+     -
+     -
+     -
+     -
+     -
    * - xprop-1
      - both
      - four-state reset, equivalence
