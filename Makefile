@@ -147,10 +147,10 @@ top-gds: $(TOP)/8_final.gds
 
 # CHECKS
 slice-early: $(SLICE)/4_place.odb
-	$(SIGNOFF_RUN) run signoff/tqr_slice.toml --early $(SLICE)/4_place.def
+	$(SIGNOFF_RUN) run signoff/tqr_slice.toml --early $(SLICE)/4_place.def --out build/signoff/slice_early
 
 top-early: $(TOP)/4_place.odb
-	$(SIGNOFF_RUN) run signoff/tqr_engine.toml --early $(TOP)/4_place.def
+	$(SIGNOFF_RUN) run signoff/tqr_engine.toml --early $(TOP)/4_place.def --out build/signoff/top_early
 
 check-floorplan: $(SLICE)/4_place.odb $(TOP)/4_place.odb
 	$(call run,tqr_slice,check_floorplan,STAGE=4_place $(CHECK_RUN) flow/check_floorplan.tcl)
