@@ -32,6 +32,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+# PLACEMENT STATUS
+set unplaced 0
+foreach inst $cells {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} { incr unplaced }
+}
+check placed [expr {$unplaced == 0}] "$unplaced of [llength $cells] cells without a place"
+
 # UTILIZATION
 set row_area 0.0
 foreach row [$block getRows] {
@@ -76,9 +83,10 @@ foreach tap $taps {
 set far 0
 set worst 0.0
 foreach inst $cells {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
     lassign [$inst getLocation] x y
     set middle [expr {$x + [[$inst getMaster] getWidth] / 2}]
-    set nearest 1e9
+    set nearest 1000000000
     if {[dict exists $by_row $y]} {
         foreach tap [dict get $by_row $y] { set nearest [expr {min($nearest, abs($tap - $middle))}] }
     }

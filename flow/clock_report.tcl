@@ -105,7 +105,11 @@ foreach slice $slices {
 }
 
 # REPORT
-# A port register's distance is taken from the mean of its own level, as its budgets are.
+# A port register's distance is taken from the mean of its own level, as its budgets are, and may
+# be 5% of the period at most, the specification's limit for port registers.
+set period [get_property [get_clocks clk] period]
+set limit [expr {0.05 * $period}]
+set over {}
 set report [open $out_dir/${design}_$corner.rpt w]
 puts $report "Clock insertion at $corner, $design, from $netlist"
 puts $report [format "%-12s %9s %7s %7s %7s %7s   %9s %7s %7s %9s" group registers min mean max skew \
@@ -121,15 +125,22 @@ foreach group [concat own [lmap slice $slices { get_full_name $slice }] all] {
         set ports [lmap name [dict keys [dict get $port_registers $group]] { dict get $arrival $name }]
         set port_low [tcl::mathfunc::min {*}$ports]
         set port_high [tcl::mathfunc::max {*}$ports]
-        append line [format "   %9d %7.1f %7.1f %9.1f" [llength $ports] $port_low $port_high \
-            [expr {max($port_high - $mean, $mean - $port_low)}]]
+        set distance [expr {max($port_high - $mean, $mean - $port_low)}]
+        append line [format "   %9d %7.1f %7.1f %9.1f" [llength $ports] $port_low $port_high $distance]
+        if {$distance > $limit} { lappend over $group }
     }
     puts $report $line
     if {![llength $slices]} break
 }
 puts $report "\nTimes in ps at the registers' clock pins, midway between early and late arrival."
+puts $report [format "Port registers from their mean: at most %.1f ps (5%% of %.1f ps)." $limit $period]
 close $report
 
 set file [open $out_dir/${design}_$corner.rpt]
 puts [read $file]
 close $file
+if {[llength $over]} {
+    puts "clock report $design $corner: FAIL, port registers over [format %.1f $limit] ps from their mean in [join $over {, }]"
+    exit 1
+}
+puts "clock report $design $corner: port registers within [format %.1f $limit] ps of their mean"

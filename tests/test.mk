@@ -48,3 +48,52 @@ clock-report: $(SLICE)/8_final.spef $(TOP)/8_final.spef
 	$(call run,tqr_engine,clock_SS,CORNER=SS $(CLOCK_RUN) flow/clock_report.tcl)
 	$(call run,tqr_engine,clock_FF,CORNER=FF $(CLOCK_RUN) flow/clock_report.tcl)
 	@cat $(BUILD)/clock/*.rpt
+
+# OWN CHECKS ON BAD INPUTS
+# Each own check of the routed levels runs once on a bad input made from the real results, and
+# must fail there with its own message.
+BAD := $(BUILD)/bad_inputs
+EXPECT_FAILURE := tests/bad_inputs/expect_failure.sh
+.PHONY: bad-inputs bad-scan bad-flat bad-clock bad-floorplan
+
+bad-inputs: bad-scan bad-flat bad-clock bad-floorplan
+
+# A partition netlist whose first scan flop has its clock pin tied low
+bad-scan: $(SLICE)/8_final.v
+	rm -rf $(BAD)/scan && mkdir -p $(BAD)/scan/tqr_slice/reports
+	python3 tests/bad_inputs/unclock_flop.py $(SLICE)/8_final.v $(BAD)/scan/tqr_slice/8_final.v
+	cp $(SLICE)/reports/scan_chains.txt $(BAD)/scan/tqr_slice/reports/
+	$(EXPECT_FAILURE) "scan flush" "MISMATCH|failed" $(BAD)/scan/check.log \
+	    env BUILD=$(BAD)/scan SCAN_DIR=$(BAD)/scan/out tests/scan/run_scan_flush.sh slice final
+
+# The partition's parasitics with every capacitance ten times too large
+bad-flat: $(SLICE)/8_final.spef $(TOP)/8_final.spef
+	rm -rf $(BAD)/flat && mkdir -p $(BAD)/flat/tqr_slice $(BAD)/flat/tqr_engine
+	ln -s $(abspath $(TOP)/8_final.v $(TOP)/8_final.spef) $(BAD)/flat/tqr_engine/
+	ln -s $(abspath $(SLICE)/8_final.v) $(BAD)/flat/tqr_slice/
+	python3 tests/bad_inputs/scale_spef.py $(SLICE)/8_final.spef $(BAD)/flat/tqr_slice/8_final.spef 10
+	$(EXPECT_FAILURE) "flat timing" "FAIL" $(BAD)/flat/check.log \
+	    env DESIGN=tqr_engine CORNER=SS SIGNOFF_MODE=func BUILD=$(BAD)/flat SIGNOFF_RUNS=$(BAD)/none \
+	    $(FLAT_RUN) flow/flat_timing.tcl
+
+# The partition's parasitics with the capacitance of every odd-numbered leaf clock net 30 times
+# too large, which skews the registers behind them
+bad-clock: $(SLICE)/8_final.spef
+	rm -rf $(BAD)/clock && mkdir -p $(BAD)/clock/tqr_slice
+	ln -s $(abspath $(SLICE)/8_final.v $(SLICE)/8_final.def) $(BAD)/clock/tqr_slice/
+	python3 tests/bad_inputs/scale_spef.py $(SLICE)/8_final.spef $(BAD)/clock/tqr_slice/8_final.spef 30 \
+	    '^clknet_leaf_[0-9]*[13579]_clk$$'
+	$(EXPECT_FAILURE) "clock report" "FAIL, port registers" $(BAD)/clock/check.log \
+	    env DESIGN=tqr_slice CORNER=SS BUILD=$(BAD)/clock SIGNOFF_RUNS=$(BAD)/none CLOCK_DIR=$(BAD)/clock/out \
+	    $(CLOCK_RUN) flow/clock_report.tcl
+
+# The placed partition with every other cell in its SLVT flavour and 4,000 decaps stacked on a row
+bad-floorplan: $(SLICE)/4_place.odb
+	rm -rf $(BAD)/floorplan && mkdir -p $(BAD)/floorplan
+	DESIGN=tqr_slice BAD_DB=$(BAD)/floorplan/bad.odb $(CHECK_RUN) tests/bad_inputs/break_floorplan.tcl \
+	    > $(BAD)/floorplan/break.log 2>&1 || (tail -20 $(BAD)/floorplan/break.log; exit 1)
+	$(EXPECT_FAILURE) "floorplan check, SLVT share" "check FAIL +slvt_share" $(BAD)/floorplan/check.log \
+	    env DESIGN=tqr_slice STAGE=4_place CHECK_DB=$(BAD)/floorplan/bad.odb $(CHECK_RUN) flow/check_floorplan.tcl
+	@grep -qE "check FAIL +utilization" $(BAD)/floorplan/check.log \
+	    || (echo "bad input, floorplan check: utilization did not fail"; exit 1)
+	@echo "bad input, floorplan check, utilization: $$(grep -m1 -E 'check FAIL +utilization' $(BAD)/floorplan/check.log)"
