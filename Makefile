@@ -170,8 +170,10 @@ signoff-slice: $(SLICE)/8_final.gds
 signoff-top: $(TOP)/8_final.gds
 	$(SIGNOFF_RUN) run signoff/tqr_engine.toml --out build/signoff/top_full -j $(SIGNOFF_JOBS_TOP)
 
+# The project's own checks follow on the same layouts, every one of them even after a failure.
 signoff: signoff-slice
 	$(MAKE) signoff-top
+	$(MAKE) -k own-checks
 
 # The top's hand-off netlist and parasitics are those that sign-off extracted from its layout.
 top-views: signoff-top

@@ -26,6 +26,8 @@ foreach inst [$block getInsts] {
         lappend macro_boxes [list $inst [$inst getBBox]]
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
         lappend taps $inst
+    } elseif {[string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} {
+        continue
     } else {
         lappend cells $inst
         set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -219,17 +221,23 @@ foreach inst $cells {
 }
 check scan_flops [expr {$plain == 0}] "$scan_flops scan flops, $plain flops without scan"
 
-# The next scan flop on a net, through buffers and inverters that repair put on it
+# Buffers, inverters and hold delay cells that repair strings along shift paths
+proc passes_scan {master} {
+    expr {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]
+          || [string match HB* $master]}
+}
+
+# The next scan flop on a net, through the cells that repair put on it
 proc next_scan_flop {net} {
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
         set further {}
         foreach net $nets {
             foreach pin [$net getITerms] {
                 set inst [$pin getInst]
                 set master [[$inst getMaster] getName]
                 if {[[$pin getMTerm] getName] eq "SI" && [string match SDFH* $master]} { return $inst }
-                if {[$pin isInputSignal] && ([string match BUF* $master] || [string match INV* $master])} {
+                if {[$pin isInputSignal] && [passes_scan $master]} {
                     foreach out [$inst getITerms] {
                         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend further [$out getNet] }
                     }
@@ -241,16 +249,16 @@ proc next_scan_flop {net} {
     return ""
 }
 
-# The scan output that a net reaches, through buffers and inverters
+# The scan output that a net reaches, through the cells that repair put on it
 proc scan_output {net} {
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
         set further {}
         foreach net $nets {
             foreach out [$net getBTerms] { if {[string match scan_out* [$out getName]]} { return [$out getName] } }
             foreach pin [$net getITerms] {
                 set master [[[$pin getInst] getMaster] getName]
-                if {[$pin isInputSignal] && ([string match BUF* $master] || [string match INV* $master])} {
+                if {[$pin isInputSignal] && [passes_scan $master]} {
                     foreach out [[$pin getInst] getITerms] {
                         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend further [$out getNet] }
                     }

@@ -28,7 +28,19 @@ xprop:
 	$(XPROP_RUN)
 
 # OWN CHECKS OF THE ROUTED LEVELS
-.PHONY: scan-flush flat-timing clock-report
+# Run by make signoff after the command, on the same layouts
+.PHONY: own-checks scan-flush flat-timing clock-report xprop-final check-final
+
+own-checks: scan-flush flat-timing clock-report xprop-final check-final
+
+xprop-final: $(SLICE)/8_final.v $(TOP)/8_final.v
+	$(XPROP_RUN) final
+
+# The routed levels held to the floorplan, utilization, SLVT and scan targets
+check-final: $(SLICE)/8_final.odb $(TOP)/8_final.odb
+	$(call run,tqr_slice,check_final,STAGE=8_final $(CHECK_RUN) flow/check_floorplan.tcl)
+	$(call run,tqr_engine,check_final,STAGE=8_final $(CHECK_RUN) flow/check_floorplan.tcl)
+	@grep -h "^check" $(SLICE)/logs/check_final.log $(TOP)/logs/check_final.log
 
 scan-flush: $(SLICE)/8_final.v $(TOP)/8_final.v
 	tests/scan/run_scan_flush.sh slice final
@@ -87,7 +99,7 @@ bad-clock: $(SLICE)/8_final.spef
 	    env DESIGN=tqr_slice CORNER=SS BUILD=$(BAD)/clock SIGNOFF_RUNS=$(BAD)/none CLOCK_DIR=$(BAD)/clock/out \
 	    $(CLOCK_RUN) flow/clock_report.tcl
 
-# The placed partition with every other cell in its SLVT flavour and 4,000 decaps stacked on a row
+# The placed partition with every other cell in its SLVT flavour and 4,000 large buffers stacked on a row
 bad-floorplan: $(SLICE)/4_place.odb
 	rm -rf $(BAD)/floorplan && mkdir -p $(BAD)/floorplan
 	DESIGN=tqr_slice BAD_DB=$(BAD)/floorplan/bad.odb $(CHECK_RUN) tests/bad_inputs/break_floorplan.tcl \

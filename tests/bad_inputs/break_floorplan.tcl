@@ -1,5 +1,5 @@
 # Bad input for the floorplan check: a copy of a placed level with every other cell in its SLVT
-# flavour, and 4,000 10-site decaps stacked on its first row.
+# flavour, and 4,000 large buffers stacked on its first row.
 source flow/platform.tcl
 source flow/$::env(DESIGN).cfg.tcl
 read_db $build/$design/4_place.odb
@@ -16,14 +16,14 @@ foreach inst [$block getInsts] {
     set twin [$db findMaster ${base}_ASAP7_75t_SL]
     if {$twin ne "NULL" && [$inst swapMaster $twin]} { incr swapped }
 }
-# The decaps stand on the first row, over the cells there
-set decap [$db findMaster DECAPx10_ASAP7_75t_R]
+# The buffers stand on the first row, over the cells there
+set buffer [$db findMaster BUFx24_ASAP7_75t_R]
 set row [lindex [$block getRows] 0]
 lassign [$row getOrigin] x y
 for {set i 0} {$i < 4000} {incr i} {
-    set inst [odb::dbInst_create $block $decap bad_input_decap_$i]
+    set inst [odb::dbInst_create $block $buffer bad_input_buffer_$i]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
-puts "bad floorplan: $swapped cells swapped to SLVT, 4000 decaps added"
+puts "bad floorplan: $swapped cells swapped to SLVT, 4000 buffers added"
 write_db $::env(BAD_DB)
