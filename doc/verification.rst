@@ -71,7 +71,13 @@ Other checks
 - Equivalence of the synthesized and placed netlists of both levels with the
   RTL, with the scan enable held low.
 - Four-state simulation from an unknown start through a minimum reset: no
-  stream control output is unknown, and a 1x1 matrix comes back exact.
+  stream control output is unknown, and a 1x1 matrix comes back exact. It
+  runs on the RTL, and on the final netlists in ``make signoff``.
+- Scan flush through every chain of both levels, flat timing across the
+  hierarchy and the clock report at the port registers, on the routed
+  levels in ``make signoff``. Each of these, and the floorplan check, was
+  seen to fail on a bad input made from real results (``make bad-inputs``,
+  record own-checks-3).
 - The floorplan check holds the placed design to its outline, utilization,
   SLVT share, keep-outs, taps, pin sides, layers and order, macro order and
   orientation, scan chains and routing layers.
@@ -123,8 +129,10 @@ and were not proved by a tool:
 - Panel kernel latencies are checked against every count of zero-sigma
   columns that the specification allows, because the bench cannot see
   sigma. A latency error of a whole 47 cycles would pass.
-- The eleven runs take 41 to 46 s in all inside sign-off runs, above the
-  40 s that keeps the gate-level and mutant runs short. The pending list
-  gives the profile.
+- The eleven runs took 29.3 s in all in the whole sign-off run
+  make-signoff-1, against 40 s, but 41 to 46 s in runs made beside other
+  jobs on the same machine. A profile of ``test=dense`` put about a third of
+  its time in the simulator's scheduler, which the clock gates' many gated
+  clocks load, and most of the rest in the FMAs and the SRAM models.
 - The loop padded to 28 cycles by the reserve stages is not built, so the
   review's run at a loop of 28 does not exist. A tile size of 8 is not built.
