@@ -19,6 +19,7 @@ PICTURE_RUN    = QT_QPA_PLATFORM=offscreen openroad -exit
 SIGNOFF_RUN    = signoff
 
 # CHECKS
+export SIM_RUN = tools/simulate.sh
 EQUIV_RUN      = tools/eqcheck.sh
 XPROP_RUN      = tools/xprop.sh
 FLAT_RUN       = laypnr -exit
