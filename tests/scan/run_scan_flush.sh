@@ -45,9 +45,9 @@ python3 tests/scan/chains.py --top "$design" --expect "$expected" --table "$out/
 chains=$(wc -l < "$out/chains.txt")
 
 # CELL MODELS
-# The kit's sequential models are built on UDPs that Verilator clocks one flop into the next in
-# the same edge, so the flops and clock gates are modelled from their Liberty functions instead.
-# The kit ships RVT models alone, so the LVT and SLVT cells get renamed copies.
+# The flops and clock gates are modelled from their Liberty functions, because the kit's
+# sequential models are built on UDPs that some simulators clock one flop into the next in the
+# same edge. The kit ships RVT models alone, so the LVT and SLVT cells get renamed copies.
 stdcell=$platform/verilog/stdcell
 mkdir -p "$out/models"
 models=("$stdcell"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$stdcell/empty.v")
@@ -66,26 +66,16 @@ done
 python3 tests/scan/seq_models.py "${liberty[@]}" --out "$out/models/sequential.v" "${netlists[@]}"
 
 sources=("${models[@]}" "$out"/models/*.v)
-options=()
 if [ "$design" = tqr_engine ]; then
     sources+=(tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv)
-    # The partition is built once for its eight copies, which keeps the build within a few GB.
-    printf '`verilator_config\nhier_block -module "tqr_slice"\n' > "$out/hierarchy.vlt"
-    options+=(--hierarchical "$out/hierarchy.vlt")
 fi
-
-# BUILD
-verilator --binary --timing -j "$threads" --build-jobs "$threads" -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-PINMISSING --x-initial unique --x-assign unique \
-    --top-module scan_flush_tb -GCHAINS="$chains" +define+DUT="$design" -Mdir "$out/obj" -o scan_flush \
-    "${options[@]}" tests/scan/scan_flush_tb.sv "${sources[@]}" "${netlists[@]}" > "$out/verilator.log" 2>&1 \
-    || { tail -20 "$out/verilator.log"; echo "scan $design $2: build failed"; exit 1; }
 
 # SHIFT
 # Registers start random, so nothing is read from a chain before it has been filled.
 status=0
-"$out/obj/scan_flush" +verilator+rand+reset+2 +verilator+seed+1 +seed=1 +chains="$out/chains.txt" \
-    > "$out/run.log" 2>&1 || status=$?
+SIM_RANDOM_START=1 THREADS=$threads ${SIM_RUN:-tools/simulate.sh} "$out/sim" scan_flush_tb \
+    -GCHAINS="$chains" +define+DUT="$design" tests/scan/scan_flush_tb.sv "${sources[@]}" "${netlists[@]}" \
+    +seed=1 +chains="$out/chains.txt" > "$out/run.log" 2>&1 || status=$?
 grep -E '^(chain|MISMATCH|PASS|FAIL)|%Error' "$out/run.log" | head -60 || true
 if [ "$status" -ne 0 ] || ! grep -q '^PASS' "$out/run.log"; then
     echo "scan $design $2: failed (exit $status), log in $out/run.log"

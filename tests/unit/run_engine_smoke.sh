@@ -74,14 +74,10 @@ for number, (rows, cols) in enumerate([(1, 1), (2, 2)]):
 EOF
 
 # Simulation
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-  --top-module tqr_engine_smoke_tb --Mdir "$out/obj" -o smoke \
+status=0
+${SIM_RUN:-tools/simulate.sh} "$out/sim" tqr_engine_smoke_tb \
   rtl/*.sv tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv \
   "$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
-  tb/unit/tqr_engine_smoke_tb.sv > "$out/build.log" 2>&1 || {
-  tail -20 "$out/build.log"
-  exit 1
-}
-
-"$out/obj/smoke" +cases="$out" | tee "$out/run.log"
-grep -q '^PASS' "$out/run.log"
+  tb/unit/tqr_engine_smoke_tb.sv +cases="$out" > "$out/run.log" 2>&1 || status=$?
+grep -v warning "$out/run.log" | tail -12
+[ "$status" -eq 0 ] && grep -q '^PASS' "$out/run.log"

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 
 vectors=${1:-tests/cases}
 work=build/fp_units
-threads=${THREADS:-4}
+sim=${SIM_RUN:-tools/simulate.sh}
 
 declare -A sources=(
   [tqr_fp_fma]="rtl/tqr_fp_fma.sv"
@@ -35,13 +35,8 @@ failed=0
 for unit in $units; do
   mkdir -p "$work/$unit"
   read -r -a files <<< "${sources[$unit]}"
-  if ! verilator --binary --timing -j "$threads" --top-module "tb_$unit" -Mdir "$work/$unit" \
-      "${files[@]}" "tb/unit/tb_$unit.sv" > "$work/$unit/build.log" 2>&1; then
-    echo "FAIL $unit: build, see $work/$unit/build.log"
-    failed=$((failed + 1))
-    continue
-  fi
-  if "$work/$unit/Vtb_$unit" "+vectors=$vectors/${cases[$unit]}" > "$work/$unit/run.log" 2>&1 \
+  if "$sim" "$work/$unit" "tb_$unit" "${files[@]}" "tb/unit/tb_$unit.sv" \
+      "+vectors=$vectors/${cases[$unit]}" > "$work/$unit/run.log" 2>&1 \
       && grep -q " 0 failed" "$work/$unit/run.log"; then
     grep "passed" "$work/$unit/run.log"
     passed=$((passed + 1))

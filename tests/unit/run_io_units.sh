@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root" || exit 1
 build=${BUILD_DIR:-build/io}
-threads=${THREADS:-4}
+sim=${SIM_RUN:-tools/simulate.sh}
 seeds=${SEEDS:-"1 2 3"}
 
 run_unit() {
@@ -17,15 +17,10 @@ run_unit() {
     fi
   done
   mkdir -p "$build/$unit"
-  if ! verilator --binary --timing -j "$threads" --top-module "${unit}_tb" \
-      -Mdir "$build/$unit" -o "${unit}_tb" "$@" "tb/unit/${unit}_tb.sv" \
-      > "$build/$unit/build.log" 2>&1; then
-    echo "FAIL $unit: build, see $build/$unit/build.log"
-    return 1
-  fi
   for seed in $seeds; do
     log="$build/$unit/run_$seed.log"
-    if ! "$build/$unit/${unit}_tb" "+verilator+seed+$seed" > "$log" 2>&1; then
+    if ! SIM_SEED=$seed "$sim" "$build/$unit" "${unit}_tb" "$@" "tb/unit/${unit}_tb.sv" > "$log" 2>&1 \
+        || ! grep -q '^PASS' "$log"; then
       grep -E 'FAIL|Error|error' "$log" | head -20
       echo "FAIL $unit: seed $seed, see $log"
       return 1

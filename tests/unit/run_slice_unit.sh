@@ -30,17 +30,16 @@ for name in $cases; do
     fi
 done
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN \
-    --top-module tqr_slice_unit_tb -Mdir "$build/obj" -o tqr_slice_unit \
-    tb/unit/tqr_slice_unit_tb.sv \
-    rtl/tqr_slice.sv rtl/tqr_slice_control.sv rtl/tqr_row_file.sv rtl/tqr_operand_regs.sv \
-    rtl/tqr_clock_gate.sv rtl/tqr_fp_fma.sv rtl/tqr_fp_add.sv \
-    "$cell_models" > "$build/verilator.log" 2>&1 || { tail -20 "$build/verilator.log"; exit 1; }
+sim=${SIM_RUN:-tools/simulate.sh}
+sources=(tb/unit/tqr_slice_unit_tb.sv
+         rtl/tqr_slice.sv rtl/tqr_slice_control.sv rtl/tqr_row_file.sv rtl/tqr_operand_regs.sv
+         rtl/tqr_clock_gate.sv rtl/tqr_fp_fma.sv rtl/tqr_fp_add.sv "$cell_models")
 
 passed=0
 failed=0
 for name in $cases; do
-    if "$build/obj/tqr_slice_unit" "+case=tests/cases/slice_$name.hex" > "$build/$name.log" 2>&1; then
+    if "$sim" "$build/sim" tqr_slice_unit_tb "${sources[@]}" "+case=tests/cases/slice_$name.hex" \
+        > "$build/$name.log" 2>&1 && grep -q '^PASS' "$build/$name.log"; then
         passed=$((passed + 1))
     else
         failed=$((failed + 1))
