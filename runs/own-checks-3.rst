@@ -26,11 +26,17 @@ extracted.
   for the top (at most 60%), SLVT share 0% and 7.2% (at most 25%), and
   every scan, pin, macro and supply item passed.
 
+The scan flush then moved from Verilator to the team's simulator
+(commit 8ee0896). ``make own-checks`` ran again on the same layouts with it:
+every chain flushed with 0 mismatches, and the other checks gave the
+figures above, in 86 s for all of them.
+
 Bad inputs
 ----------
 
 ``make bad-inputs`` then ran each check once on a bad input made from these
-results, and each failed with its own message:
+results, and each failed with its own message (the scan flush in both
+simulators; in the team's, the unclocked flop's chain read unknown bits):
 
 .. list-table::
    :header-rows: 1
