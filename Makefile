@@ -170,13 +170,20 @@ signoff-slice: $(SLICE)/8_final.gds
 signoff-top: $(TOP)/8_final.gds
 	$(SIGNOFF_RUN) run signoff/tqr_engine.toml --out build/signoff/top_full -j $(SIGNOFF_JOBS_TOP)
 
-# The project's own checks follow on the same layouts, every one of them even after a failure.
+# The hand-off views and the project's own checks follow on the same layouts, every check even
+# after a failure.
 signoff: signoff-slice
 	$(MAKE) signoff-top
+	$(MAKE) handoff
 	$(MAKE) -k own-checks
 
-# The top's hand-off netlist and parasitics are those that sign-off extracted from its layout.
-top-views: signoff-top
+# The top's hand-off netlist and parasitics are those that sign-off extracted from its layout, and
+# are taken only from a passing run on the current layout.
+top-views: $(TOP)/8_final.def
+	@test build/signoff/top_full/layout/final.v -nt $(TOP)/8_final.def \
+	    || (echo "top-views: no sign-off run on the current layout, run make signoff"; exit 1)
+	@python3 -c "import json, sys; verdict = json.load(open('build/signoff/top_full/report.json'))['verdict']; \
+	    sys.exit(0 if verdict == 'PASS' else 'top-views: the top\'s sign-off verdict is ' + verdict)"
 	mkdir -p $(TOP)/views
 	cp build/signoff/top_full/layout/final.v $(TOP)/views/tqr_engine.v
 	cp build/signoff/top_full/parasitics/*.spef $(TOP)/views/

@@ -57,3 +57,9 @@ Notes from the reports:
 - The flow's final report of the top reads -46 ps of setup. Those are the
   flow-only paths from ``scan_en`` into the partitions, which neither
   sign-off mode times (record place-3).
+
+After this run ``make signoff`` gained the hand-off step. ``make handoff``
+ran on the same build: it wrote the top's LEF and one Liberty view a corner
+(each in a session of its own) and copied the top's netlist and parasitics
+from signoff-top-7, in 23 s. It refuses a sign-off run older than the
+layout, which a touched DEF showed.
