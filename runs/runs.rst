@@ -8,7 +8,9 @@ earlier history of this repository whose commits were not kept, so the
 commit names in their records are not found here. The design they judged is
 the one committed here, except where their records name a later change.
 The rows signoff-slice-6, signoff-top-7 and own-checks-3 come from one
-``make signoff`` from a clean checkout, recorded as make-signoff-1.
+``make signoff`` from a clean checkout, recorded as make-signoff-1, and
+signoff-slice-7, signoff-top-8 and own-checks-4 from another, recorded as
+make-signoff-2.
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +216,33 @@ The rows signoff-slice-6, signoff-top-7 and own-checks-3 come from one
    * - own-checks-3
      - both
      - make-signoff-1: scan flush, flat timing, clock report, four-state reset, floorplan check; bad inputs
+     - +26.2 (flat)
+     - 0 (flat)
+     - +8.2 (flat, FF)
+     -
+     -
+     -
+   * - signoff-slice-7
+     - ``tqr_slice``
+     - make-signoff-2 from a clean checkout, SIGNOFF PASS
+     - +37.4
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 3,479.2
+   * - signoff-top-8
+     - ``tqr_engine``
+     - make-signoff-2 from a clean checkout, SIGNOFF PASS, hand-off views
+     - +29.9
+     - 0
+     - +12.3
+     - 0 after detailed route
+     - 0 judged markers in 225 of 1,122 windows
+     - 9,498.7 (own cells)
+   * - own-checks-4
+     - both
+     - make-signoff-2: scan flush, flat timing, clock report, four-state reset, floorplan check
      - +26.2 (flat)
      - 0 (flat)
      - +8.2 (flat, FF)
