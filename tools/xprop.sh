@@ -49,8 +49,7 @@ done < "$out/files.f"
 # RUN
 # Registers and memories start unknown, as at power-up. Words that begin with + go to the bench.
 status=0
-poppy sim -f "$out/files.f" --top tqr_xprop_tb --seed 1 -nospecify \
-    --threads 4 --build-threads 4 --cache "$out/cache" "$@" > "$out/run.log" 2>&1 || status=$?
+THREADS=4 tools/simulate.sh "$out" tqr_xprop_tb -f "$out/files.f" "$@" > "$out/run.log" 2>&1 || status=$?
 grep -iE '^(PASS|FAIL|ERROR|FATAL)|unknown cycles' "$out/run.log" | head -40 || true
 if [ "$status" -ne 0 ] || ! grep -q '^PASS' "$out/run.log"; then
     echo "xprop $level: failed (exit $status), log in $out/run.log"
