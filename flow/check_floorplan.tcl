@@ -35,10 +35,8 @@ foreach inst [$block getInsts] {
 }
 
 # PLACEMENT STATUS
-set unplaced 0
-foreach inst $cells {
-    if {[$inst getPlacementStatus] in {NONE UNPLACED}} { incr unplaced }
-}
+set placed [lmap inst $cells { expr {[$inst getPlacementStatus] in {NONE UNPLACED} ? [continue] : $inst} }]
+set unplaced [expr {[llength $cells] - [llength $placed]}]
 check placed [expr {$unplaced == 0}] "$unplaced of [llength $cells] cells without a place"
 
 # UTILIZATION
@@ -84,8 +82,7 @@ foreach tap $taps {
 }
 set far 0
 set worst 0.0
-foreach inst $cells {
-    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+foreach inst $placed {
     lassign [$inst getLocation] x y
     set middle [expr {$x + [[$inst getMaster] getWidth] / 2}]
     set nearest 1000000000

@@ -17,7 +17,6 @@ esac
 
 build=${BUILD:-build/flow}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
-threads=${THREADS:-4}
 out=${SCAN_DIR:-$build/scan}/${design}_$2
 mkdir -p "$out"
 
@@ -73,7 +72,7 @@ fi
 # SHIFT
 # Registers start random, so nothing is read from a chain before it has been filled.
 status=0
-SIM_RANDOM_START=1 THREADS=$threads ${SIM_RUN:-tools/simulate.sh} "$out/sim" scan_flush_tb \
+SIM_RANDOM_START=1 ${SIM_RUN:-tools/simulate.sh} "$out/sim" scan_flush_tb \
     -GCHAINS="$chains" +define+DUT="$design" tests/scan/scan_flush_tb.sv "${sources[@]}" "${netlists[@]}" \
     +seed=1 +chains="$out/chains.txt" > "$out/run.log" 2>&1 || status=$?
 grep -E '^(chain|MISMATCH|PASS|FAIL)|%Error' "$out/run.log" | head -60 || true
