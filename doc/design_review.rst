@@ -24,7 +24,7 @@ First review
      - In a TSMQR the updates of reflector k for columns 6 to 15 issue after the dot products of reflector k+1 have begun, so with two operand registers either the wrong reflector is used or each round stretches to 36 to 53 cycles
      - serious
      - Four reflector operand registers, two per row, indexed by the parity of r, loaded while the other pair is in use; the 16 tau values of the kernel are held in registers
-     - ``test=workload`` and ``test=dense``: TSMQRs whose reflector elements all differ, bit-exact, with the update time checked against the kernel latency table. The run with the loop padded to 28 is not built
+     - ``test=workload`` and ``test=dense``: TSMQRs whose reflector elements all differ, bit-exact, with the update time checked against the kernel latency table. The run with the loop padded to 28 is not built, because the slice allows a loop of at most 24 at the full update rate (see R9)
    * - R2
      - At a tile size of 8 a reflector round is 16 issue cycles against a loop of 25 to 33, so updates take about twice 2T^2
      - serious
@@ -63,7 +63,7 @@ First review
    * - R9
      - Strict alternation of dot and update cycles needs an odd loop, and the head was counted short
      - minor
-     - Groups of four dots and four updates, which fit a loop of 20 or 28, and the head counted in the latency table
+     - Groups of four dots and four updates for the loop of 20, and the head counted in the latency table. The plan's claim that the groups also fit 28 does not hold for this slice: a row file value is readable 8 cycles after its update, so the next reflector's dot product, 32 cycles after the first, allows a loop of 24 at most, and 24 would need groups of eight
      - As R1
    * - R10
      - The size ceiling in the limits is twice the plan

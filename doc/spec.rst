@@ -456,9 +456,15 @@ exactly L = 20 cycles in every kernel:
    * - Total
      - 20
 
-The requirements allow up to 28 cycles. The 8 reserve cycles stay unused,
-and any stage that placement asks for comes from them and changes L here and
-in the RTL together. Square root and divide never stand in the loop.
+The requirements allow up to 28 cycles, but only 4 of the 8 reserve cycles
+can be used at the full update rate. DOT q+16 reads column c 32 - L cycles
+after UPDATE q (see the update schedule below), and the slice needs 8, so L
+can be at most 24. A loop of 24 would also need groups of eight DOTs and
+eight UPDATEs in place of four, because the UPDATEs must fall in the second
+half of a group. Beyond 24 the slice would need a bypass from its update FMA
+to the next DOT's operand, which it does not have. Placement asked for no
+stage, so the reserve stays unused and L is 20. Square root and divide never
+stand in the loop.
 
 Update schedule
 ~~~~~~~~~~~~~~~

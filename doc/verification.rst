@@ -47,11 +47,16 @@ Testbench runs
      - Random stalls on both streams, with the next configuration waiting on a stalled drain (S5)
    * - ``test=reset_in``, ``test=reset_kernel``, ``test=reset_out``, ``test=reset_power``
      - Minimum-length resets in an input packet, in a kernel, in an output packet and at power-up, each followed by a beat in the first cycle the port can take it (R4)
+   * - ``test=tall``
+     - A 64x1 matrix, trace on, that fills every tile position and every reflector bank word. Random tiles stand at indices 0, 16, 32, 48 and 63 and the rest are zero, so that most TSQRTs are short. The output stalls for the first 15,000 cycles, so the trace queue fills and holds back a dispatch. About 80,000 cycles, so it runs outside the sign-off bench (``make test-long``)
 
 Every run compares results, tau values and status packets bit for bit,
 checks each trace record against the dependency rules, the bench's own cycle
-count and the kernel latency table, and holds the stream ports to the
-AXI4-Stream rules and the reset timing.
+count, the kernel latency table and the depth of the trace queue, and holds
+the stream ports to the AXI4-Stream rules and the reset timing. The model
+writes, with each panel kernel, its number of columns whose sigma is zero,
+so the bench checks GEQRT and TSQRT latencies, and the one-tile time at the
+ports, for equality.
 
 Unit benches
 ------------
@@ -77,7 +82,10 @@ Other checks
   hierarchy and the clock report at the port registers, on the routed
   levels in ``make signoff``. Each of these, and the floorplan check, was
   seen to fail on a bad input made from real results (``make bad-inputs``,
-  record own-checks-3).
+  record own-checks-3). The bench's exact panel latencies fail on a kernel
+  list with one zero-sigma column more or less than the model found, at the
+  ports in ``test=onetile`` and in the trace records of ``test=tall``
+  (record bench-3).
 - The floorplan check holds the placed design to its outline, utilization,
   SLVT share, keep-outs, taps, pin sides, layers and order, macro order and
   orientation, scan chains and routing layers.
@@ -100,39 +108,45 @@ where a test can reach them:
 - the input unit: an error record's fields taken again at every later
   input beat. ``test=errors`` now holds each record at the output and ends
   with two bad packets back to back. A build with this change made by hand
-  in the RTL fails the run, and the unchanged RTL passes (run bench-2).
-
-The survivors below have no test. The reasons come from reading the RTL
-and were not proved by a tool:
-
+  in the RTL fails the run, and the unchanged RTL passes (run bench-2);
 - at the top, a stuck address bit 7 of the reflector bank. Only a matrix
-  with a reflector tile at index 32 or more shows it; the shortest is 33x1
-  (or 5x8), about 60,000 cycles, which the bench's 40 s budget cannot hold;
+  with a reflector tile at index 32 or more shows it, and the shortest such
+  run is too long for the sign-off bench's 40 s. ``test=tall`` fails under
+  this mutant (the tau packets of tiles 0 and 16 differ at the drain) and
+  passes without it, on the mutated build of the top's sign-off run (record
+  bench-3). Sign-off's own mutant check runs only the bench's listed runs,
+  so it still counts this mutant as a survivor.
+
+The survivors below have no test, and the reading of the RTL found none
+possible. This reading was not proved by a tool:
+
 - at the top, a valid flag raised on idle control words of the panel
-  schedule, which carry the no-operation code and change nothing at the
-  slices;
+  schedule. These words carry operation code 0, and every user of the
+  valid flag (the slices' operation decoders and the tree's token) also
+  decodes the code, which 0 never matches;
 - a lost reset on a stage of the slice's control pipeline (the operation
   delay line at the top, the partial-sum valid line in the partition's
   run). These lines shift in zeros while the operation valid is in reset,
   so what a reset leaves in them comes out within four cycles of its end:
   a delayed write into the row file, which every kernel loads afresh before
   it reads, or a partial-sum valid into the idle tree. The reading found
-  nothing that acts on either before the next kernel, but this was not
-  proved;
+  nothing that acts on either before the next kernel;
 - the slice's operand registers loading on a word whose tag asks for them
   without its valid flag. The tag and data registers ahead of them load
   only on a valid word, so such a load repeats the last word that was
   loaded with its valid flag into the register that already holds it.
 
-- The bench does not fill the trace queue to test the dispatch stall, and
-  does not check the dispatch priority, which the interface leaves free.
-- Panel kernel latencies are checked against every count of zero-sigma
-  columns that the specification allows, because the bench cannot see
-  sigma. A latency error of a whole 47 cycles would pass.
+Other gaps:
+
+- The bench does not check the dispatch priority, which the interface
+  leaves free.
 - The eleven runs took 29.3 s in all in the whole sign-off run
   make-signoff-1, against 40 s, but 41 to 46 s in runs made beside other
   jobs on the same machine. A profile of ``test=dense`` put about a third of
   its time in the simulator's scheduler, which the clock gates' many gated
   clocks load, and most of the rest in the FMAs and the SRAM models.
-- The loop padded to 28 cycles by the reserve stages is not built, so the
-  review's run at a loop of 28 does not exist. A tile size of 8 is not built.
+- The review's run with the loop padded to 28 cycles does not exist. The
+  slice reads a row file value 8 cycles after its update, so the loop can
+  grow to 24 at most at the full update rate, and only with a new issue
+  order (specification, Reflector loop). Placement needed none of the
+  reserve, so no padded build was made. A tile size of 8 is not built.

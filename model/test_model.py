@@ -222,9 +222,9 @@ def test_packets_round_trip():
     for beat in tm.tile_packet(1, 2, tile) + tm.status_packet(1, 1, 0, 1, 0, 5, 1):
         assert tm.parse_beat_line(tm.beat_line(beat)) == beat
     for kernel in tm.kernel_list(4, 4):
-        word = tm.kernel_word(kernel, 17)
-        assert word < 1 << 28
-        assert tm.parse_kernel_word(word) == (kernel, 17)
+        word = tm.kernel_word(kernel, 17, 16)
+        assert word < 1 << 33
+        assert tm.parse_kernel_word(word) == (kernel, 17, 16)
 
     # fields out of range are refused
     for call in (lambda: tm.config_packet(128, 1), lambda: tm.tile_packet(64, 0, tile)):
@@ -256,11 +256,11 @@ def test_case_files():
         expect = [tm.parse_beat_line(line) for line in read_hex(os.path.join(folder, "expect.hex"), 65)]
         errors = [tm.parse_beat_line(line) for line in read_hex(os.path.join(folder, "errors.hex"), 65)]
         kernels = [tm.parse_kernel_word(int(line, 16))
-                   for line in read_hex(os.path.join(folder, "kernels.hex"), 8)]
+                   for line in read_hex(os.path.join(folder, "kernels.hex"), 9)]
         assert engine.drained == expect, name
         assert engine.errors == errors, name
-        assert kernels == [(kernel, number) for number, result in enumerate(engine.results)
-                           for kernel in result.done], name
+        assert kernels == [(kernel, number, result.zero_sigma.get(kernel, 0))
+                           for number, result in enumerate(engine.results) for kernel in result.done], name
         assert engine.matrix is None and not engine.packet and not engine.dropping, name
         print("  %-9s %d matrices, %d errors" % (name, len(engine.results), len(errors)))
 

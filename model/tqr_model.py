@@ -223,11 +223,13 @@ def owner_value(r, value):
 def reduce_panel(x_tile, a_tile):
     """GEQRT (a_tile None) or TSQRT on the tiles in place.
 
-    Returns the 16 tau values and the overflow and underflow flags.
+    Returns the 16 tau values, the overflow and underflow flags and the
+    number of columns whose sigma is zero, which set the kernel's latency.
     """
     taus = []
     overflow = False
     underflow = False
+    zero_sigma = 0
     for r in range(TILE):
 
         # norm
@@ -251,8 +253,9 @@ def reduce_panel(x_tile, a_tile):
         # scalar unit
         beta, tau, scale, norm_overflow = reflector(alpha, sigma, alpha_sq)
         overflow = overflow or bool(norm_overflow)
-        if sigma & MAGNITUDE == 0 and nonzero:
-            underflow = True
+        if sigma & MAGNITUDE == 0:
+            zero_sigma += 1
+            underflow = underflow or nonzero
 
         # scale and beta
         for g in reduced:
@@ -267,7 +270,7 @@ def reduce_panel(x_tile, a_tile):
         for c in range(r + 1, TILE):
             apply_reflector(x_tile, a_tile, x_tile, tau, r, c)
 
-    return taus, overflow, underflow
+    return taus, overflow, underflow, zero_sigma
 
 
 def apply_tile(x_tile, a_tile, v_tile, taus):
@@ -303,6 +306,7 @@ class Factorization:
         self.taus = {}
         self.kernels = kernel_list(rows, cols)
         self.done = []
+        self.zero_sigma = {}
 
     @property
     def steps(self):
@@ -315,10 +319,10 @@ class Factorization:
         kind, i, k, j = kernel
         tiles = self.tiles
         if kind == GEQRT:
-            taus, overflow, underflow = reduce_panel(tiles[k, k], None)
+            taus, overflow, underflow, self.zero_sigma[kernel] = reduce_panel(tiles[k, k], None)
             self.taus[k, k] = taus
         elif kind == TSQRT:
-            taus, overflow, underflow = reduce_panel(tiles[i, k], tiles[k, k])
+            taus, overflow, underflow, self.zero_sigma[kernel] = reduce_panel(tiles[i, k], tiles[k, k])
             self.taus[i, k] = taus
         elif kind == UNMQR:
             apply_tile(tiles[k, j], None, tiles[k, k], self.taus[k, k])
@@ -483,13 +487,15 @@ def parse_beat_line(line):
     return int(line[0], 16), int(line[1:], 16)
 
 
-def kernel_word(kernel, matrix):
+def kernel_word(kernel, matrix, zero_sigma=0):
     kind, i, k, j = kernel
-    return field(kind, 0, 2) | field(i, 2, 6) | field(k, 8, 6) | field(j, 14, 6) | field(matrix, 20, 8)
+    return (field(kind, 0, 2) | field(i, 2, 6) | field(k, 8, 6) | field(j, 14, 6) | field(matrix, 20, 8)
+            | field(zero_sigma, 28, 5))
 
 
 def parse_kernel_word(word):
-    return Kernel(bits(word, 0, 2), bits(word, 2, 6), bits(word, 8, 6), bits(word, 14, 6)), bits(word, 20, 8)
+    kernel = Kernel(bits(word, 0, 2), bits(word, 2, 6), bits(word, 8, 6), bits(word, 14, 6))
+    return kernel, bits(word, 20, 8), bits(word, 28, 5)
 
 
 # STREAM LIFE CYCLE

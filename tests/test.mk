@@ -1,11 +1,11 @@
 # TESTS
 # The test command of the project: the model's checks, the unit benches, the bench with coverage
-# and mutants, both levels through placement with their early sign-off and floorplan check,
-# equivalence of the placed netlists and the four-state reset simulation.
+# and mutants, the bench's long run, both levels through placement with their early sign-off and
+# floorplan check, equivalence of the placed netlists and the four-state reset simulation.
 
-.PHONY: test test-model test-units test-bench equiv xprop
+.PHONY: test test-model test-units test-bench test-long equiv xprop
 
-test: test-model test-units test-bench ci equiv xprop
+test: test-model test-units test-bench test-long ci equiv xprop
 
 test-model:
 	python3 model/test_model.py
@@ -20,6 +20,10 @@ test-units:
 test-bench:
 	$(SIGNOFF_RUN) run signoff/tqr_engine.toml --only lock,design,bench,coverage,mutants,goals -j 4 --out build/signoff/test_engine
 	$(SIGNOFF_RUN) run signoff/tqr_slice.toml --only lock,design,bench -j 4 --out build/signoff/test_slice
+
+# Testbench runs too long for the sign-off bench's time budget
+test-long:
+	tests/bench/run_bench.sh tall
 
 equiv: $(SLICE)/4_place.odb $(TOP)/4_place.odb
 	$(EQUIV_RUN)
@@ -66,9 +70,25 @@ clock-report: $(SLICE)/8_final.spef $(TOP)/8_final.spef
 # must fail there with its own message.
 BAD := $(BUILD)/bad_inputs
 EXPECT_FAILURE := tests/bad_inputs/expect_failure.sh
-.PHONY: bad-inputs bad-scan bad-flat bad-clock bad-floorplan
+.PHONY: bad-inputs bad-bench bad-scan bad-flat bad-clock bad-floorplan
 
-bad-inputs: bad-scan bad-flat bad-clock bad-floorplan
+bad-inputs: bad-bench bad-scan bad-flat bad-clock bad-floorplan
+
+# Kernel lists whose first panel kernel has one zero-sigma column more or less than the model
+# found, on the port timing of test=onetile and on the trace records of test=tall, and an RTL
+# copy that dispatches while the trace queue is full
+bad-bench:
+	rm -rf $(BAD)/bench && mkdir -p $(BAD)/bench/cases
+	cp -r tests/cases/onetile tests/cases/tall $(BAD)/bench/cases/
+	python3 tests/bad_inputs/shift_zero_sigma.py tests/cases/onetile/kernels.hex $(BAD)/bench/cases/onetile/kernels.hex
+	python3 tests/bad_inputs/shift_zero_sigma.py tests/cases/tall/kernels.hex $(BAD)/bench/cases/tall/kernels.hex
+	$(EXPECT_FAILURE) "bench, port timing" "onetile port time .* specified" $(BAD)/bench/onetile.log \
+	    env BENCH_DIR=$(BAD)/bench/out tests/bench/run_bench.sh onetile +cases=$(BAD)/bench/cases/
+	$(EXPECT_FAILURE) "bench, trace latency" "(GEQRT|TSQRT)[(].* latency [0-9]+ .* specified" $(BAD)/bench/tall.log \
+	    env BENCH_DIR=$(BAD)/bench/out tests/bench/run_bench.sh tall +cases=$(BAD)/bench/cases/
+	python3 tests/bad_inputs/free_trace_queue.py rtl $(BAD)/bench/rtl
+	$(EXPECT_FAILURE) "bench, trace queue" "while the trace queue was full" $(BAD)/bench/queue.log \
+	    env RTL_DIR=$(BAD)/bench/rtl BENCH_DIR=$(BAD)/bench/out_queue tests/bench/run_bench.sh tall
 
 # A partition netlist whose first scan flop has its clock pin tied low
 bad-scan: $(SLICE)/8_final.v
