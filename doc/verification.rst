@@ -140,9 +140,9 @@ Other gaps:
 
 - The bench does not check the dispatch priority, which the interface
   leaves free.
-- The eleven runs took 29.3 s in all in the whole sign-off run
-  make-signoff-1, against 40 s, but 41 to 46 s in runs made beside other
-  jobs on the same machine. A profile of ``test=dense`` put about a third of
+- The eleven runs took 38.0 s in all in the top's run of make-signoff-3
+  (34.3 s in the partition's), against 40 s, and 41 to 46 s in earlier runs
+  made beside other jobs on the same machine. A profile of ``test=dense`` put about a third of
   its time in the simulator's scheduler, which the clock gates' many gated
   clocks load, and most of the rest in the FMAs and the SRAM models.
 - The review's run with the loop padded to 28 cycles does not exist. The

@@ -10,7 +10,8 @@ the one committed here, except where their records name a later change.
 The rows signoff-slice-6, signoff-top-7 and own-checks-3 come from one
 ``make signoff`` from a clean checkout, recorded as make-signoff-1, and
 signoff-slice-7, signoff-top-8 and own-checks-4 from another, recorded as
-make-signoff-2.
+make-signoff-2, and signoff-slice-8, signoff-top-9 and own-checks-5 from a
+third, recorded as make-signoff-3.
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +244,42 @@ make-signoff-2.
    * - own-checks-4
      - both
      - make-signoff-2: scan flush, flat timing, clock report, four-state reset, floorplan check
+     - +26.2 (flat)
+     - 0 (flat)
+     - +8.2 (flat, FF)
+     -
+     -
+     -
+   * - bench-3
+     - ``tqr_engine``
+     - RTL bench: exact panel latencies, trace queue, ``test=tall`` against mutant 22
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-slice-8
+     - ``tqr_slice``
+     - make-signoff-3 from a clean checkout, SIGNOFF PASS
+     - +37.4
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 3,479.2
+   * - signoff-top-9
+     - ``tqr_engine``
+     - make-signoff-3 from a clean checkout, SIGNOFF PASS, hand-off views
+     - +29.9
+     - 0
+     - +12.3
+     - 0 after detailed route
+     - 0 judged markers in 225 of 1,122 windows
+     - 9,498.7 (own cells)
+   * - own-checks-5
+     - both
+     - make-signoff-3: scan flush, flat timing, clock report, four-state reset, floorplan check
      - +26.2 (flat)
      - 0 (flat)
      - +8.2 (flat, FF)
