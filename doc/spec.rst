@@ -462,7 +462,8 @@ after UPDATE q (see the update schedule below), and the slice needs 8, so L
 can be at most 24. A loop of 24 would also need groups of eight DOTs and
 eight UPDATEs in place of four, because the UPDATEs must fall in the second
 half of a group. Beyond 24 the slice would need a bypass from its update FMA
-to the next DOT's operand, which it does not have. Placement asked for no
+to the next DOT's operand. At L = 20 such a bypass would never be selected,
+so it is not built. Placement asked for no
 stage, so the reserve stays unused and L is 20. Square root and divide never
 stand in the loop.
 
