@@ -38,23 +38,4 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
 check_antennas -report_file $reports/7_eco_antenna.rpt
 
-# GRID CUTS
-# The top's grid stacks from M5 to M8 come with V6 arrays whose cuts stand 34 nm apart, against the
-# 45 nm of V6.S.1-2-3. Spreading them in the grid script moved placement and cost 40 ps of setup,
-# so the routed arrays are spread here: one column at a 78 nm pitch, as the partition's grid has
-# them. The arrays only shrink, so no wire needs to move.
-if {$level eq "top"} {
-    set cut_spacing [ord::microns_to_dbu 0.046]
-    foreach via [[ord::get_db_block] getVias] {
-        if {![$via hasParams]} { continue }
-        set params [$via getViaParams]
-        if {[[$params getCutLayer] getName] ne "V6"} { continue }
-        $params setNumCutCols 1
-        $params setXCutSpacing $cut_spacing
-        $params setYCutSpacing $cut_spacing
-        $via setViaParams $params
-        puts "grid cuts: [$via getName] now [$params getNumCutRows] rows of 1 cut"
-    }
-}
-
 write_db $level_dir/7_eco.odb

@@ -39,8 +39,9 @@ if {$level eq "partition"} {
     add_pdn_connect -grid core -layers {M2 M5}
     # Over the SRAMs M6 is the only east-west signal layer, and full stacks from M5 to the 1.6 um
     # M8 straps left M6 pads that took 29% of its tracks at each strap. Two rows of cuts carry the
-    # current and leave the tracks free.
-    add_pdn_connect -grid core -layers {M5 M8} -max_rows 2
+    # current and leave the tracks free. The default V6 arrays break the cut spacing rule
+    # (V6.S.1-2-3), so the cuts are spread as in the partition's grid.
+    add_pdn_connect -grid core -layers {M5 M8} -max_rows 2 -cut_pitch 0.078
     # Default V8 arrays break the GDS's wire rules, so the cuts are spread.
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
