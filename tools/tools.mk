@@ -27,3 +27,4 @@ CLOCK_RUN      = laypnr -exit
 
 # HOOKS
 export CTS_HOOK = tools/hooks/cts_options.tcl
+export REPAIR_HOOK = tools/hooks/repair_options.tcl
