@@ -53,7 +53,7 @@ $(2)/pdn.stamp: $(2)/2_floorplan.odb
 $(2)/3_pdn.odb: $(2)/pdn.stamp
 	$$(call run,$(1),3_pdn,$(PDN_RUN) flow/pdn.tcl)
 
-$(2)/place.stamp: STAMP_INPUTS = $(2)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/congestion.tcl \
+$(2)/place.stamp: STAMP_INPUTS = $(2)/3_pdn.odb flow/place.tcl $(REPAIR_HOOK) flow/scan.tcl flow/congestion.tcl \
     $(PLATFORM) flow/$(1).cfg.tcl constraints/$(1).sdc $(3)
 $(2)/place.stamp: $(2)/3_pdn.odb
 $(2)/4_place.odb: $(2)/place.stamp
@@ -66,12 +66,12 @@ $(2)/reports/4_place_func.summary.rpt: $(2)/report.stamp
 	$$(call run,$(1),4_place_shift,STAGE=4_place SIGNOFF_MODE=shift $(REPORT_RUN) flow/report.tcl)
 	@cat $$@
 
-$(2)/cts.stamp: STAMP_INPUTS = $(2)/4_place.odb flow/cts.tcl tools/hooks/cts_options.tcl $(PLATFORM) flow/$(1).cfg.tcl constraints/$(1).sdc $(3)
+$(2)/cts.stamp: STAMP_INPUTS = $(2)/4_place.odb flow/cts.tcl tools/hooks/cts_options.tcl $(REPAIR_HOOK) $(PLATFORM) flow/$(1).cfg.tcl constraints/$(1).sdc $(3)
 $(2)/cts.stamp: $(2)/4_place.odb
 $(2)/5_cts.odb: $(2)/cts.stamp
 	$$(call run,$(1),5_cts,$(CTS_RUN) flow/cts.tcl)
 
-$(2)/groute.stamp: STAMP_INPUTS = $(2)/5_cts.odb flow/groute.tcl $(PLATFORM) flow/$(1).cfg.tcl constraints/$(1).sdc $(3)
+$(2)/groute.stamp: STAMP_INPUTS = $(2)/5_cts.odb flow/groute.tcl $(REPAIR_HOOK) $(PLATFORM) flow/$(1).cfg.tcl constraints/$(1).sdc $(3)
 $(2)/groute.stamp: $(2)/5_cts.odb
 $(2)/6_groute.odb: $(2)/groute.stamp
 	$$(call run,$(1),6_groute,$(GROUTE_RUN) flow/groute.tcl)
@@ -81,7 +81,7 @@ $(2)/route.stamp: $(2)/6_groute.odb
 $(2)/7_route.odb: $(2)/route.stamp
 	$$(call run,$(1),7_route,$(ROUTE_RUN) flow/route.tcl)
 
-$(2)/eco.stamp: STAMP_INPUTS = $(2)/7_route.odb flow/eco.tcl $(PLATFORM) flow/$(1).cfg.tcl constraints/$(1).sdc $(3)
+$(2)/eco.stamp: STAMP_INPUTS = $(2)/7_route.odb flow/eco.tcl $(REPAIR_HOOK) $(PLATFORM) flow/$(1).cfg.tcl constraints/$(1).sdc $(3)
 $(2)/eco.stamp: $(2)/7_route.odb
 $(2)/7_eco.odb: $(2)/eco.stamp
 	$$(call run,$(1),7_eco,$(ECO_RUN) flow/eco.tcl)

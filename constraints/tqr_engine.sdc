@@ -37,9 +37,16 @@ set_output_delay {*}$outside -min 0 $stream_outputs
 
 # HANDSHAKE, RESET AND SCAN PORTS
 # The ready signals run against their streams and take the 40% budget of the other ports.
-set control_inputs [get_ports {m_axis_tready rst_n scan_en scan_in*}]
+set control_inputs [get_ports {m_axis_tready rst_n scan_in*}]
 set_input_delay {*}$outside -max [expr {0.40 * $period}] $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
+
+# In the flow's own mode scan_en gets no outside delay. It only switches with the clock at the
+# shift rate, which the shift mode times, and with 40% of the functional period outside it was the
+# worst path at every repair, which then gave up on the tau multiply behind it.
+set scan_enable_delay [expr {$mode eq "flow" ? 0 : 0.40 * $period}]
+set_input_delay {*}$outside -max $scan_enable_delay [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 set control_outputs [get_ports {s_axis_tready scan_out*}]
 set_output_delay {*}$outside -max [expr {0.40 * $period}] $control_outputs

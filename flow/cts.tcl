@@ -12,6 +12,11 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 
+# LAYOUT PROGRAM SETTINGS
+if {[info exists ::env(REPAIR_HOOK)]} {
+    source $::env(REPAIR_HOOK)
+}
+
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um, while the tree runs on M5 at 19.
 set_wire_rc -clock -layer M5

@@ -13,6 +13,11 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
+# LAYOUT PROGRAM SETTINGS
+if {[info exists ::env(REPAIR_HOOK)]} {
+    source $::env(REPAIR_HOOK)
+}
+
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 set out $reports/7_eco

@@ -14,6 +14,11 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 
+# LAYOUT PROGRAM SETTINGS
+if {[info exists ::env(REPAIR_HOOK)]} {
+    source $::env(REPAIR_HOOK)
+}
+
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers adjustment} $route_adjustments {

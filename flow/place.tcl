@@ -13,6 +13,11 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 
+# LAYOUT PROGRAM SETTINGS
+if {[info exists ::env(REPAIR_HOOK)]} {
+    source $::env(REPAIR_HOOK)
+}
+
 # FIRST GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed 1
 

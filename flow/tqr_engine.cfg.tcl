@@ -8,6 +8,9 @@ set macros {fakeram7_256x256 fakeram_256x128}
 set blocks {tqr_slice}
 
 # SYNTHESIS
+# The kit's full-adder cell takes 75 to 130 ps a stage, and four of them stood on the tau
+# multiply's worst path. Without it the adder trees are built from faster XOR and majority gates.
+lappend dont_use FAx1_*
 # Placement read the tree's adders, the tau multiply and the scalar unit 80 to 100 ps late where
 # synthesis had timed them as met, so synthesis times the top with a late derate 5% above that of
 # the constraints. The adders' second stages and the multiply's first stage, which takes the whole
@@ -52,6 +55,9 @@ set source_size 0.5                    ;# um
 set supply_volts 0.70                  ;# typical corner, as sign-off judges the drop
 
 # PLACEMENT
+# The center has more room than its logic needs, so repair may spend area on speed: 1% of the
+# period is worth 20% of area far from the target, against the program's 1.2%.
+set area_per_period 20
 set port_buffer BUFx4_ASAP7_75t_L
 set signal_layers M2-M7
 set place_density 0.60
