@@ -164,11 +164,14 @@ check-floorplan: $(SLICE)/4_place.odb $(TOP)/4_place.odb
 SIGNOFF_JOBS_SLICE ?= 6
 SIGNOFF_JOBS_TOP   ?= 12
 
+# Options of both whole runs: --release for the release bars, --record to renew runs/signoff.csv
+SIGNOFF_OPTIONS ?=
+
 signoff-slice: $(SLICE)/8_final.gds
-	$(SIGNOFF_RUN) run signoff/tqr_slice.toml --out build/signoff/slice_full -j $(SIGNOFF_JOBS_SLICE)
+	$(SIGNOFF_RUN) run signoff/tqr_slice.toml --out build/signoff/slice_full -j $(SIGNOFF_JOBS_SLICE) $(SIGNOFF_OPTIONS)
 
 signoff-top: $(TOP)/8_final.gds
-	$(SIGNOFF_RUN) run signoff/tqr_engine.toml --out build/signoff/top_full -j $(SIGNOFF_JOBS_TOP)
+	$(SIGNOFF_RUN) run signoff/tqr_engine.toml --out build/signoff/top_full -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_OPTIONS)
 
 # The hand-off views and the project's own checks follow on the same layouts, every check even
 # after a failure.
