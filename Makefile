@@ -191,6 +191,7 @@ top-views: $(TOP)/8_final.def
 pictures: $(SLICE)/8_final.def $(TOP)/8_final.def
 	$(call run,tqr_slice,picture,STAGE=8_final $(PICTURE_RUN) flow/picture.tcl)
 	$(call run,tqr_engine,picture,STAGE=8_final $(PICTURE_RUN) flow/picture.tcl)
+	cp $(TOP)/reports/floorplan.png doc/floorplan.png
 
 # Continuous integration: both levels through placement, their early sign-off and the floorplan check
 ci: slice-report top-report check-floorplan slice-early top-early
