@@ -90,6 +90,334 @@ Other checks
   SLVT share, keep-outs, taps, pin sides, layers and order, macro order and
   orientation, scan chains and routing layers.
 
+Requirement trace
+-----------------
+
+Every requirement of *Yser-TQR engine specification*, and of *Yser-TQR
+interface* for what is seen at the ports, is listed below with the runs,
+benches and checks that cover it. We name a check only where its code was
+read and found to test the requirement. A row marked *Partly* or *Open*
+says what is left unchecked and why. Rows on the bench hold for the RTL, and
+for the synthesized and final netlists through sign-off's ``gatesim`` check,
+which runs the eleven listed runs on both. ``test=tall`` runs on the RTL
+only. Unit benches are named by their unit (``tqr_scoreboard`` stands for
+``tb/unit/tqr_scoreboard_tb.sv``), sign-off checks by their names in
+``signoff help checks``, and the floorplan check's items by their names in
+its report. Interface sections are marked as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Requirement
+     - Section
+     - Checked by
+   * - Up to 64 resident tiles (M*N at most 64), K = min(M, N) steps of the
+       four kernels
+     - Kernels
+     - Every bench run. Each trace record must be a kernel of the model's
+       list and appear once, a matrix with trace on must send one record
+       for each of its kernels, and the status packet's kernel count is
+       compared. ``test=tall`` holds all 64 tiles. A configuration with
+       M*N over 64 is rejected in ``test=errors``.
+   * - Kernels run one at a time
+     - Kernels
+     - Every bench run fails a dispatch before the previous completion.
+       ``tqr_scoreboard`` fails a dispatch while the sequencer is busy.
+   * - Readiness from the tile counters
+     - Dependencies
+     - Every bench run holds each trace record to the counter table.
+       ``tqr_scoreboard`` models the table and the orderings it implies.
+       ``model/test_model.py`` accepts valid orders and rejects broken ones.
+   * - The same bits in any arrival order
+     - Dependencies
+     - ``test=reverse``, and ``model/test_model.py`` with other valid orders.
+   * - A ready kernel is dispatched when the sequencer is free
+     - Dispatch
+     - ``tqr_scoreboard`` allows at most 3 cycles from a completion to the
+       next dispatch in an 8x8 run.
+   * - Panel kernels first, then the lowest k, i and j
+     - Dispatch
+     - *Partly.* ``tqr_scoreboard`` checks the choice at every dispatch with
+       no tile arrival since the previous one (at least 100 a run). After an
+       arrival the right choice depends on whether the scoreboard saw the
+       arrival first, so it is not checked, and the bench leaves the order
+       free as the interface does.
+   * - Dispatch only once all input tiles have arrived
+     - Dispatch
+     - Every bench run (dispatch after the last beat of each tile used),
+       ``tqr_scoreboard``.
+   * - Kernels start as soon as they are ready, while later tiles arrive
+     - Dispatch
+     - *Open.* No check fails if the scoreboard waits for later tiles. Only
+       the port time of ``test=onetile`` bounds the delay, for one tile.
+   * - Binary32 with round to nearest even, subnormal operands as zero,
+       flush below 2^-126, infinity from 2^128, the single quiet NaN, signed
+       zeros, exact ``neg``
+     - Arithmetic
+     - ``tqr_fp_add``, ``tqr_fp_mul``, ``tqr_fp_fma`` and ``tqr_fp_sqrt_div``
+       against the library on vectors weighted to edge cases. The library
+       against exact rational arithmetic in ``tests/unit/test_fp32.py``,
+       which is run by hand and not by ``make test``. Every bench run bit
+       for bit against the model, with infinities, NaN payloads and
+       rounding edge cases in ``test=edge``.
+   * - Single-rounded FMA, and an addend of -0 gives the rounded product
+     - Arithmetic
+     - As above, and ``model/test_model.py`` (addend in the product).
+   * - Correctly rounded square root and divide
+     - Arithmetic
+     - ``tests/unit/test_fp32.py`` (exact quotients, roots bracketed by
+       exact squares), ``tqr_fp_sqrt_div``.
+   * - Input elements flushed as a tile is written to the banks
+     - Arithmetic
+     - ``tqr_stream_in`` compares the bank words with the flushed elements.
+       ``test=edge`` holds a subnormal element.
+   * - No overflow for inputs within [2^-63, 2^58]
+     - Range
+     - *Open.* No run has elements near 2^58 in a tall matrix. The bound
+       rests on the argument given in that section.
+   * - ``range``, ``overflow`` and ``underflow`` flags
+     - Range
+     - ``test=edge`` raises each flag in some matrices and none in others,
+       with the status packet compared bit for bit. ``tqr_stream_in`` holds
+       ``range`` at 2^58, 2^59, 2^-63, just below 2^-63, a subnormal, NaN
+       and infinity.
+   * - ``range`` read before the flush, ``underflow`` after it,
+       ``overflow`` only where sigma is nonzero
+     - Range
+     - ``test=edge`` (a lone subnormal raises ``range`` without
+       ``underflow``). In ``tqr_scalar`` 16 of the 600 vectors pair a zero
+       sigma with an infinite alpha square, and ``overflow`` must stay low.
+   * - Zero-sigma path and the beta, tau and scale formulas
+     - Reflector generation
+     - ``tqr_scalar`` against the library (93 vectors with a zero sigma),
+       the fixed cases of ``tests/unit/test_fp32.py``, and ``test=edge``
+       (zero column, zero diagonal, zero tiles).
+   * - Row mapping, slots, masks, products, pair sum, tree order, scale and
+       update, panel column steps, update kernel order
+     - Operation sequences
+     - Every bench run bit for bit against the model, which follows these
+       sequences. ``tqr_slice`` runs all four kernel kinds cycle by cycle
+       against a model of eight slices and the tree. ``model/test_model.py``
+       checks the tree's summation order.
+   * - Tile and reflector bank word maps
+     - Banks and word map
+     - *Partly.* ``test=tall`` touches every tile position and reflector
+       bank word with bit-exact results, and ``tqr_slice`` holds the word
+       layout at the partition's ports. The feeders' addresses are internal,
+       so another consistent map would pass.
+   * - Single-ported macros with read data in the next cycle
+     - Banks and word map
+     - The bench with the SRAM models of ``tb/models``. Sign-off ``macros``
+       holds the models' pins to LEF and Liberty. The models' timing is
+       taken as true.
+   * - Every partition input goes to a flop and every output comes from one
+     - Slice
+     - *Open.* No check looks for logic between a partition port and its
+       register. Flat timing covers the timing that follows from it.
+   * - Control word, operation codes, load tag, operand buffers by the
+       parity of r, ``slice_id``
+     - Slice
+     - ``tqr_slice``, on vectors written from the operation tables for
+       every slice number.
+   * - Timing at the partition's ports, and ``part_valid`` and
+       ``bank_wr_valid`` only in result cycles
+     - Slice
+     - ``tqr_slice``, cycle by cycle.
+   * - The sequencer never writes one row file word twice in a cycle and
+       never loads a word in flight
+     - Slice
+     - *Partly.* Only through the bit-exact results of every bench run. No
+       check watches the sequencer's words for either hazard.
+   * - Loop of exactly 20 cycles in every kernel, at most 28
+     - Reflector loop
+     - Every bench run requires a loop of 20 in every trace record. That
+       figure is the design's own measurement, and the exact kernel
+       latencies confirm it. Sign-off ``goals`` holds the loop to 28.
+       ``tqr_slice`` applies w in the cycle of the UPDATE, 20 after its DOT.
+   * - Issue cycles D(q) with H = 12, and the panel kernels' timing
+     - Update schedule
+     - *Partly.* Only through the exact kernel latencies. No check reads
+       the issue cycles.
+   * - Latencies of 552, 553, 1005 and 1006 cycles plus L_r, with L_r of 2
+       or 49
+     - Kernel latency
+     - Every bench run with trace on compares each record with the table,
+       using the model's count of zero-sigma columns (seen to fail in
+       record bench-3). ``tqr_scalar`` holds the latencies of 2 and 49.
+   * - Dispatch and completion cycles in the trace record
+     - Kernel latency
+     - ``tqr_scoreboard`` compares both with its sequencer stand-in. The
+       bench bounds them by its own cycle count.
+   * - A TSMQR in 560 cycles or fewer
+     - Kernel latency
+     - Sign-off ``goals`` on the bench's figure, and the exact latency above.
+   * - Dispatch 6 cycles after the last tile beat, first drain beat 8 cycles
+       after completion, packets of 33, 5 and 1 cycles, 1794 cycles for a
+       1x1 matrix
+     - Kernel latency
+     - *Partly.* ``test=onetile`` checks the sum exactly (seen to fail in
+       record bench-3), and ``tqr_stream_out`` requires one beat a cycle in
+       result packets. The split between the 6 and the 8 cycles is not
+       checked.
+   * - Cells at most 1.5 times the limits' planned counts
+     - Size
+     - Sign-off ``size``.
+   * - Partition outline of 140.928 x 40.128 um at 58% starting utilization
+     - Floorplan
+     - Sign-off ``goals`` and ``record`` on the die area. Floorplan check
+       items starting_utilization and utilization. The sides are checked
+       through the area alone.
+   * - Partition pins on the inner short edge, on M4 and M6, in order
+     - Floorplan
+     - Floorplan check items pin_side, pin_layers and pin_order.
+   * - Strip of 656.640 x 160.512 um, four partitions on each side
+     - Floorplan
+     - Sign-off ``goals`` and ``record`` on the die area. Floorplan check
+       items strip_aspect and partitions.
+   * - Channels of 12 um, reflector bank in the middle with 10 um on each
+       side
+     - Floorplan
+     - *Partly.* Floorplan check items channels (no gap over 12 um from the
+       partitions through the middle channels) and reflector_bank (within
+       1 um of the middle). The inner channels and the 10 um margins are not
+       measured.
+   * - Bank order and orientation, pins facing the outer channels
+     - Floorplan
+     - Floorplan check items bank_order_west and bank_order_east.
+   * - Banks at y = 38.9 to 122.9 um
+     - Floorplan
+     - *Open.* Not checked.
+   * - Only the buses of slices 2 and 5 cross macros, on M6
+     - Floorplan
+     - *Open.* Not checked.
+   * - Boundary budgets of the partition
+     - Partition budgets
+     - Sign-off ``slack`` on the partition, with the shares in its
+       configuration, and flat timing across the hierarchy. The rule that
+       each side keeps twice its estimated delay is a design margin that no
+       check measures.
+   * - Budgets counted from the mean clock arrival
+     - Partition budgets
+     - Sign-off ``clocks`` at both levels, and the clock report with the
+       partitions linked into the top (port registers within 5% of the
+       period from their mean).
+   * - Partition supply pins on M7 and no signal above M6
+     - Power
+     - Floorplan check item supply_pins, sign-off ``routing``. The rail and
+       strap layers are not checked.
+   * - Top mesh on M8 and M9 joined to the partitions and SRAMs, signals up
+       to M7
+     - Power
+     - Sign-off ``grid`` and ``routing``.
+   * - Static drop within 2% at the top and 1% in a partition, with the
+       stated bank and partition power
+     - Power
+     - Sign-off ``ir`` and ``power``, which counts each partition with the
+       power of its own run and the banks at 5 and 3 mW. The bump pitch and
+       pad size set the supply points and are not checked.
+   * - SLVT cells at most 25% of each level
+     - Power
+     - Floorplan check item slvt_share, placed and routed.
+   * - One clock, 900 MHz in the functional mode and 100 MHz in scan shift
+     - Clocking and reset
+     - Sign-off ``slack`` and ``sdc`` in both modes at SS, TT and FF, and
+       ``crossings``.
+   * - Partition trees of their own, top balanced to their latency
+     - Clocking and reset
+     - Sign-off ``clocks``, the clock report and flat timing.
+   * - SRAM clock pins on the top's register tree
+     - Clocking and reset
+     - *Partly.* Sign-off ``slack`` times the SRAM paths with typical
+       views. No check compares the SRAMs' clock arrival with the
+       registers'.
+   * - Synchronous active-low reset, registered at the pin, minimum of 4
+       cycles
+     - Clocking and reset
+     - ``test=reset_in`` and ``test=reset_power`` (4-cycle resets),
+       ``test=reset_kernel`` and ``test=reset_out``, the four-state reset
+       simulation on the RTL and the final netlists, and the unit benches of
+       the stream ports and the scoreboard.
+   * - ``s_axis_tready`` and ``m_axis_tvalid`` fall one cycle after
+       ``rst_n`` is sampled low
+     - Clocking and reset
+     - Every bench run holds both ports closed from the cycle after the
+       first low sample. ``tqr_stream_out``.
+   * - Full scan with mux-D flops, two chains in each partition and 24 at
+       the top
+     - Test
+     - Floorplan check items scan_flops, scan_chains, scan_coverage and
+       scan_length. The scan flush of both routed levels.
+   * - Clock gates with their test enable on ``scan_en``
+     - Test
+     - The scan flush, which shifts every chain from a random state and
+       fails where a gate stops its flops.
+   * - Ports and their widths
+     - Ports (interface)
+     - Every bench run drives and compares all bits of both stream ports.
+       The scan flush uses every scan input and output.
+   * - ``m_axis_tvalid`` held and the beat unchanged while it waits
+     - Ports (interface)
+     - Every bench run, ``tqr_stream_out``.
+   * - Configuration and tile packets, element order, ``tlast`` only on
+       the last beat
+     - Input packets (interface)
+     - Every bench run, on packets written by the model.
+       ``model/test_model.py`` round-trips the packet encoders and decoders.
+       ``test=errors`` (short and long packets).
+   * - Result, tau, trace, error and status packet layouts
+     - Output packets (interface)
+     - Every bench run compares result, tau and status packets bit for bit,
+       with the status packet's cycle field held between its matrix's last
+       input beat and its own acceptance. Error records are compared but
+       for their cycle. Trace records are checked as in the rows above.
+   * - Error found 0 to 2 cycles after its beat is accepted
+     - Output packets (interface)
+     - ``test=errors``.
+   * - Cycle counter cleared by reset, 0 in the first open cycle, 32 bits
+     - Output packets (interface)
+     - ``tqr_scoreboard`` compares the count in every cycle from cycle 4.
+       The bench holds the stamps to its own count. *Open:* the 32-bit wrap
+       is never reached, as it takes 2^32 cycles.
+   * - Idle, loading, factoring and draining, drain in index order with tau
+       packets and the status packet last
+     - Matrix life cycle (interface)
+     - Every bench run fails a beat accepted while factoring or a
+       configuration accepted while loading, and compares the drain in
+       order. ``test=errors`` sends a tile while idle.
+   * - A configuration during loading waits until a reset
+     - Matrix life cycle (interface)
+     - ``tqr_stream_in`` (held with ``s_axis_tready`` low and freed only by
+       a reset). Not run on the engine.
+   * - Trace records when enabled, records between packets, a queue of
+       four behind the waiting record, no dispatch while it is full
+     - Matrix life cycle (interface)
+     - Every bench run fails a record from a matrix with trace off, a record
+       inside a packet and a dispatch while the queue is full. ``test=tall``
+       must see a dispatch wait (seen to fail on RTL that ignores the
+       queue, record bench-3). ``tqr_stream_out`` and ``tqr_scoreboard``.
+   * - Error codes 1 to 7, packet dropped through ``tlast``, incomplete tile
+       sent again
+     - Errors (interface)
+     - ``test=errors`` (every code with recovery, and two bad packets back
+       to back). ``tqr_stream_in`` (every code).
+   * - Kernel access wins over a stream word, which waits, and
+       ``s_axis_tready`` falls only with a full input buffer
+     - Requests that meet (interface)
+     - *Partly.* ``tqr_stream_in`` holds each bank write until it is taken,
+       and bench results stay bit-exact while kernels run during loading.
+       No check shows when ``s_axis_tready`` falls.
+   * - Trace records in dispatch order
+     - Requests that meet (interface)
+     - Every bench run (completions rise, one kernel at a time).
+   * - A beat taken in the first low cycle is dropped, a cut packet ends
+       without ``tlast``, the ports reopen in cycle 4 with the engine idle
+       and no tile present
+     - Reset (interface)
+     - ``test=reset_in``, ``test=reset_out``, ``test=reset_kernel`` and
+       ``test=reset_power``. ``tqr_stream_out`` (a cut packet without
+       ``tlast``) and ``tqr_scoreboard`` (state and count in cycle 4).
+
 Known gaps
 ----------
 
