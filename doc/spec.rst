@@ -578,7 +578,8 @@ holds the nine SRAMs in one row.
   140.928 x 40.128 um.
   Every signal pin lies on the inner short edge, on M4 and M6, in the order
   that meets the center.
-- Center. Each half holds two channels of 12 um and four banks (33.25 um
+- Center. Each half holds three channels of 12 um (at its edge, between
+  its bank pairs and beside the middle column) and four banks (33.25 um
   wide), and the middle column holds the reflector bank (16.72 um) with 10 um
   on each side: 2 x (3 x 12 + 4 x 33.25) + 36.72 = 374.7 um.
 - Strip. The two slabs, the channels and banks of both halves and the middle
