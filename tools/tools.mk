@@ -27,3 +27,6 @@ CLOCK_RUN      = laypnr -exit
 
 # HOOKS
 export CTS_HOOK = tools/hooks/cts_options.tcl
+
+# HAND-OFF
+HANDOFF_RUN    = laypnr -exit
