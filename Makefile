@@ -14,7 +14,7 @@ SLICE_VIEWS = $(SLICE)/abstract/tqr_slice.lef $(SLICE)/abstract/tqr_slice_SS.lib
 .PHONY: all synth slice-synth top-synth slice-floorplan top-floorplan slice-pdn top-pdn \
         slice-place top-place slice-report top-report slice-cts top-cts slice-groute top-groute \
         slice-route top-route slice-eco top-eco slice-final top-final slice-gds top-gds \
-        slice-views top-bumps top-views slice-early top-early check-floorplan \
+        slice-views top-bumps top-abstract handoff slice-early top-early check-floorplan \
         signoff-slice signoff-top signoff pictures ci clean FORCE
 
 all: top-gds
@@ -177,17 +177,6 @@ signoff: signoff-slice
 	$(MAKE) handoff
 	$(MAKE) -k own-checks
 
-# The top's hand-off netlist and parasitics are those that sign-off extracted from its layout, and
-# are taken only from a passing run on the current layout.
-top-views: $(TOP)/8_final.def
-	@test build/signoff/top_full/layout/final.v -nt $(TOP)/8_final.def \
-	    || (echo "top-views: no sign-off run on the current layout, run make signoff"; exit 1)
-	@python3 -c "import json, sys; verdict = json.load(open('build/signoff/top_full/report.json'))['verdict']; \
-	    sys.exit(0 if verdict == 'PASS' else 'top-views: the top\'s sign-off verdict is ' + verdict)"
-	mkdir -p $(TOP)/views
-	cp build/signoff/top_full/layout/final.v $(TOP)/views/tqr_engine.v
-	cp build/signoff/top_full/parasitics/*.spef $(TOP)/views/
-
 pictures: $(SLICE)/8_final.def $(TOP)/8_final.def
 	$(call run,tqr_slice,picture,STAGE=8_final $(PICTURE_RUN) flow/picture.tcl)
 	$(call run,tqr_engine,picture,STAGE=8_final $(PICTURE_RUN) flow/picture.tcl)
@@ -214,7 +203,86 @@ $(TOP_VIEWS) &: $(TOP)/views.stamp
 
 top-abstract: $(TOP_VIEWS)
 
-# Every hand-off view of both levels
-handoff: slice-gds slice-views top-gds top-abstract top-views
+# HAND-OFF
+# One folder a level with every view an integrator needs, taken only from a passing sign-off run
+# on the current layout: the run's own netlist and parasitics, the layout's GDS, LEF and Liberty,
+# constraints that stand alone, timing reports from these files alone, the scan chains and a
+# manifest. Each folder is written anew, so that no file of an earlier run stays in it.
+HANDOFF         := build/handoff
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_THREADS ?= 3
+HANDOFF_SLICE_RUN ?= build/signoff/slice_full
+HANDOFF_TOP_RUN   ?= build/signoff/top_full
+
+# One session a step: $(1) design, $(2) log name, $(3) script, with SIGNOFF_MODE and CORNER from the shell
+handoff_step = DESIGN=$(1) HANDOFF=$(HANDOFF) THREADS=$(HANDOFF_THREADS) $(HANDOFF_RUN) $(3) \
+    > $(HANDOFF)/logs/$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(1)_$(2).log; exit 1; }
+
+# $(1) design, $(2) level folder, $(3) sign-off run
+define handoff_level
+.PHONY: handoff-$(1)
+handoff-$(1): $(2)/8_final.gds $(2)/abstract/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/abstract/$(1)_$(corner).lib)
+	python3 flow/handoff.py gate $(3)
+	rm -rf $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1)_*
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs
+	cp $(2)/8_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/abstract/$(1).lef $(HANDOFF)/$(1)/
+	cp $(3)/layout/final.v $(HANDOFF)/$(1)/$(1).v
+	for corner in $(HANDOFF_CORNERS); do \
+	    cp $(2)/abstract/$(1)_$$$$corner.lib $(HANDOFF)/$(1)/ && \
+	    cp $(3)/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef || exit 1; \
+	done
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    echo "$(1): constraints and timing, $$$$mode $$$$corner"; \
+	    export SIGNOFF_MODE=$$$$mode CORNER=$$$$corner; \
+	    $(call handoff_step,$(1),sdc_$$$${mode}_$$$$corner,flow/handoff_sdc.tcl); \
+	    $(call handoff_step,$(1),timing_$$$${mode}_$$$$corner,flow/handoff_timing.tcl); \
+	    grep -h "^handoff timing" $(HANDOFF)/logs/$(1)_timing_$$$${mode}_$$$$corner.log; \
+	done; done
+	@echo "$(1): scan chains"
+	@$(call handoff_step,$(1),scan_chains,flow/scan_chains.tcl)
+	@grep -h "^scan chains" $(HANDOFF)/logs/$(1)_scan_chains.log
+	python3 flow/handoff.py manifest $(1) $(3) $(HANDOFF)/$(1)
+endef
+
+$(eval $(call handoff_level,tqr_slice,$(SLICE),$(HANDOFF_SLICE_RUN)))
+$(eval $(call handoff_level,tqr_engine,$(TOP),$(HANDOFF_TOP_RUN)))
+
+# The top's folder takes the partition's Liberty and scan chains from the partition's folder.
+handoff-tqr_engine: handoff-tqr_slice
+
+handoff: handoff-tqr_slice handoff-tqr_engine
+
+# HAND-OFF ON BAD INPUTS
+# Each hand-off check runs once on a copy of the partition's run or folder with one fault, and
+# must fail there with its own message.
+BREAK_HANDOFF := python3 tests/bad_inputs/break_handoff.py
+.PHONY: bad-handoff
+
+bad-handoff: handoff-tqr_slice
+	rm -rf $(HANDOFF)/bad_inputs
+	$(BREAK_HANDOFF) verdict $(HANDOFF_SLICE_RUN) $(HANDOFF)/bad_inputs/verdict_run
+	$(EXPECT_FAILURE) "hand-off, failed run" "verdict .* is FAIL" $(HANDOFF)/bad_inputs/verdict.log \
+	    python3 flow/handoff.py gate $(HANDOFF)/bad_inputs/verdict_run
+	$(BREAK_HANDOFF) layout $(HANDOFF_SLICE_RUN) $(HANDOFF)/bad_inputs/layout_run
+	$(EXPECT_FAILURE) "hand-off, other layout" "judged other versions of .*8_final.def" $(HANDOFF)/bad_inputs/layout.log \
+	    python3 flow/handoff.py gate $(HANDOFF)/bad_inputs/layout_run
+	$(BREAK_HANDOFF) spef $(HANDOFF)/tqr_slice $(HANDOFF)/bad_inputs/spef
+	$(EXPECT_FAILURE) "hand-off, missing parasitics" "missing .*tqr_slice_SS.spef" $(HANDOFF)/bad_inputs/spef.log \
+	    env DESIGN=tqr_slice CORNER=SS SIGNOFF_MODE=func HANDOFF=$(HANDOFF)/bad_inputs/spef THREADS=$(HANDOFF_THREADS) \
+	    $(HANDOFF_RUN) flow/handoff_timing.tcl
+	$(BREAK_HANDOFF) sdc_name $(HANDOFF)/tqr_slice $(HANDOFF)/bad_inputs/sdc_name
+	$(EXPECT_FAILURE) "hand-off, unmatched constraint" "match nothing" $(HANDOFF)/bad_inputs/sdc_name.log \
+	    env DESIGN=tqr_slice CORNER=SS SIGNOFF_MODE=func HANDOFF=$(HANDOFF)/bad_inputs/sdc_name THREADS=$(HANDOFF_THREADS) \
+	    $(HANDOFF_RUN) flow/handoff_timing.tcl
+	$(BREAK_HANDOFF) sdc_gap $(HANDOFF)/tqr_slice $(HANDOFF)/bad_inputs/sdc_gap
+	$(EXPECT_FAILURE) "hand-off, unconstrained endpoint" "constraint gaps" $(HANDOFF)/bad_inputs/sdc_gap.log \
+	    env DESIGN=tqr_slice CORNER=SS SIGNOFF_MODE=func HANDOFF=$(HANDOFF)/bad_inputs/sdc_gap THREADS=$(HANDOFF_THREADS) \
+	    $(HANDOFF_RUN) flow/handoff_timing.tcl
+	$(BREAK_HANDOFF) scan $(HANDOFF)/tqr_slice $(HANDOFF)/bad_inputs/scan
+	$(EXPECT_FAILURE) "hand-off, broken scan chain" "scan chains: .*(no scan flop|flops on the chains)" \
+	    $(HANDOFF)/bad_inputs/scan.log \
+	    env DESIGN=tqr_slice HANDOFF=$(HANDOFF)/bad_inputs/scan THREADS=$(HANDOFF_THREADS) $(HANDOFF_RUN) flow/scan_chains.tcl
 
 include tests/test.mk
