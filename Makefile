@@ -252,7 +252,9 @@ $(eval $(call handoff_level,tqr_engine,$(TOP),$(HANDOFF_TOP_RUN)))
 # The top's folder takes the partition's Liberty and scan chains from the partition's folder.
 handoff-tqr_engine: handoff-tqr_slice
 
+# Tables for the integration notes, to refresh them after a run
 handoff: handoff-tqr_slice handoff-tqr_engine
+	python3 flow/handoff_tables.py $(HANDOFF) > $(HANDOFF)/integration_tables.rst
 
 # HAND-OFF ON BAD INPUTS
 # Each hand-off check runs once on a copy of the partition's run or folder with one fault, and

@@ -74,6 +74,15 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 with_output_to_variable gaps { check_setup -verbose }
 set gaps [string trim $gaps]
 
+# LEAKAGE
+# Leakage needs no activity. Hard blocks count as their Liberty gives them: the SRAMs with their
+# typical view at every corner, and the partitions, whose timing views carry no power, not at all.
+with_output_to_variable power { report_power }
+if {![regexp -line {^Total\s+\S+\s+\S+\s+(\S+)} $power -> leakage]
+    || ![regexp -line {^Macro\s+\S+\s+\S+\s+(\S+)} $power -> macro_leakage]} {
+    error "handoff timing: no leakage in the power report"
+}
+
 # REPORTS
 set summary [open $out.summary.rpt w]
 puts $summary "$design, mode $mode, corner $corner"
@@ -84,6 +93,7 @@ puts $summary "loaded drivers without parasitics: 0"
 puts $summary "constraint gaps (check_setup): [expr {$gaps eq "" ? "none" : $gaps}]"
 puts $summary [format "worst setup slack: %.2f ps" $setup_slack]
 puts $summary [format "worst hold slack: %.2f ps" $hold_slack]
+puts $summary [format "leakage power: %.4f mW, of which hard blocks %.4f mW" [expr {$leakage * 1e3}] [expr {$macro_leakage * 1e3}]]
 close $summary
 # The timer's notes on its own settings are left out of the reports.
 proc append_report {file command} {
