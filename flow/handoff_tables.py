@@ -1,8 +1,10 @@
 """Tables for the integration notes, read from the hand-off folders: pins from the LEF, clock tree
-paths from the Liberty views, leakage and slack from the timing summaries.
+paths from the Liberty views, leakage and slack from the timing summaries, and power, drop and
+clock arrival from the sign-off run that each manifest names.
 
   handoff_tables.py HANDOFF_FOLDER > tables.rst
 """
+import json
 import re
 import sys
 
@@ -147,14 +149,33 @@ for design in DESIGNS:
     print(table(["Interface", "Pins", "Direction", "Count", "Side", "Layer", "Span (um)"], rows))
     print(table(["Supply", "Layer", "Straps", "Count", "Least pitch (um)"], supply))
 
-print("Clock tree paths\n----------------\n")
+# SIGN-OFF FIGURES
+runs = {}
+for design in DESIGNS:
+    manifest = json.load(open(f"{folder}/{design}/manifest.json"))
+    report = json.load(open(manifest["signoff"]["report"]))
+    runs[design] = (manifest["signoff"]["run"], report["figures"])
+
+print("Clock latency\n-------------\n")
 rows = []
 for design in DESIGNS:
     for corner in CORNERS:
         paths = tree_paths(f"{folder}/{design}/{design}_{corner}.lib")
-        rows.append([f"``{design}``", corner, f"{paths['min']:.1f}", f"{paths['max']:.1f}"])
-print(f"Rising clock, {SLEW_PS:.0f} ps slew at ``clk``\n")
-print(table(["Level", "Corner", "Min (ps)", "Max (ps)"], rows))
+        mean = runs[design][1][f"clock_arrival_clk_func_{corner}_ns"] * 1000
+        rows.append([f"``{design}``", corner, f"{paths['min']:.1f}", f"{paths['max']:.1f}", f"{mean:.1f}"])
+print(f"Liberty clock tree paths for a rising clock with {SLEW_PS:.0f} ps slew at ``clk``, and the mean arrival "
+      "at the registers in the sign-off run\n")
+print(table(["Level", "Corner", "Liberty min (ps)", "Liberty max (ps)", "Sign-off mean (ps)"], rows))
+
+print("Power and drop\n--------------\n")
+rows = []
+for design in DESIGNS:
+    run, figures = runs[design]
+    rows.append([f"``{design}``", f"``{run}``", f"{figures['power_mw']:.2f}", f"{figures['macro_power_mw']:.2f}",
+                 f"{figures['leakage_power_mw']:.3f}", f"{figures['ir_drop_pct']:.2f}",
+                 f"{figures['ir_drop_mv']:.2f}"])
+print(table(["Level", "Sign-off run", "Workload power, TT (mW)", "Of it, blocks and SRAMs (mW)",
+             "Leakage, TT (mW)", "Worst static drop (%)", "Worst static drop (mV)"], rows))
 
 print("Leakage\n-------\n")
 rows = []
