@@ -4,83 +4,526 @@ Yser-TQR integration notes
 The engine is delivered as one hard block, ``tqr_engine``, that holds eight
 copies of the hardened partition ``tqr_slice`` and nine SRAM macros. The chip
 places 32 copies in a column of strips, each between the NoC router row
-(north) and the next engine (south).
+(north) and the next engine (south). We hand over both levels: the top for
+the chip, and the partition for timing through the hierarchy or a rebuild of
+the top.
 
-Views
------
+The figures below come from make-signoff-3 (signoff-slice-8 and
+signoff-top-9, commit 98c52b0) and from the hand-off folders that
+handoff-1 wrote from that build.
 
-``make handoff`` builds every view from a clean checkout, and ``make
-signoff`` runs the sign-off of both levels, whose extraction gives the top's
-hand-off netlist and parasitics. Paths are under ``build/``:
+Hand-off folders
+----------------
+
+``make handoff`` writes ``build/handoff/tqr_engine/`` and
+``build/handoff/tqr_slice/``. It takes the views of a level only from a
+sign-off run that passed and that judged the current layout and constraints,
+and stops otherwise. ``make signoff`` calls it after both runs. Each folder
+is written anew, and ``manifest.json`` is written last, so a folder without
+one is incomplete. In the table, ``L`` is the level's name.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Top
-     - Partition
-   * - GDS
-     - ``flow/tqr_engine/8_final.gds`` (partitions merged)
-     - ``flow/tqr_slice/8_final.gds``
-   * - Abstract (LEF)
-     - ``flow/tqr_engine/abstract/tqr_engine.lef``
-     - ``flow/tqr_slice/abstract/tqr_slice.lef``
-   * - Liberty, SS, TT and FF
-     - ``flow/tqr_engine/abstract/tqr_engine_{SS,TT,FF}.lib``
-     - ``flow/tqr_slice/abstract/tqr_slice_{SS,TT,FF}.lib``
-   * - Netlist
-     - ``flow/tqr_engine/views/tqr_engine.v``
-     - ``flow/tqr_slice/8_final.v``
-   * - Parasitics (SPEF per corner)
-     - ``flow/tqr_engine/views/``
-     - ``flow/tqr_slice/8_final.spef``, and per corner from the partition's sign-off run
-   * - Constraints
-     - ``constraints/tqr_engine.sdc``
-     - ``constraints/tqr_slice.sdc``
+   * - File
+     - Contents
+   * - ``L.gds``
+     - Layout. The top holds the partitions' layouts. The SRAMs stay empty cells, because the kit ships no layout for them.
+   * - ``L.lef``
+     - Abstract with signal pins, supply pins and obstructions over the whole die
+   * - ``L_SS.lib``, ``L_TT.lib``, ``L_FF.lib``
+     - Timing views, each corner written in a session of its own, without the port drivers of the constraints
+   * - ``L.v``
+     - Final netlist, as sign-off exported it from the layout, without fill, tap and decap cells
+   * - ``L_SS.spef``, ``L_TT.spef``, ``L_FF.spef``
+     - Parasitics that sign-off extracted for each corner. ASAP7 has one set of RC rules, so the three files are equal.
+   * - ``sdc/L_MODE_CORNER.sdc``
+     - Constraints for the modes ``func`` and ``shift`` at each corner, standing alone
+   * - ``reports/L_MODE_CORNER.summary.rpt``
+     - Files read, name and gap checks, worst slack, TNS, electrical violators, clock latency and leakage
+   * - ``reports/L_MODE_CORNER.setup.rpt``, ``.hold.rpt``
+     - Ten worst setup or hold paths, with the clock paths expanded
+   * - ``scan/L_chains.csv``
+     - Each chain's scan-in and scan-out port, length and inversions
+   * - ``scan/L_flops.csv``
+     - Each chain's flops in order from scan-in, with the inversions between each flop and scan-out
+   * - ``manifest.json``
+     - Size and SHA-256 of every file, the commit and whether the tree was clean, the sign-off run with its verdict, and both timers' worst slacks
 
-The SDC reads the mode from ``SIGNOFF_MODE`` (``func`` or ``shift``). Times
-are in ps and capacitances in fF.
+``build/handoff/integration_tables.rst`` holds the generated tables of these
+notes, and ``build/handoff/logs/`` the log of every step.
 
-Outline and pins
-----------------
+Constraints
+-----------
 
-The die is 656.640 x 160.512 um. Stream, clock and reset pins lie in the middle
-third of the north edge, on M7. Scan pins lie on the north edge
-between the partitions and that middle third: chains 0 to 7 and 16 to 19 on
-the west, the rest on the east. The south edge has no pins, so the next
-engine can abut it.
+The working constraints in ``constraints/`` count the port delays from the
+mean clock arrival at the layout's registers, through a helper of the
+sign-off tool that picks the register nearest that mean as reference pin.
+The hand-off constraints are generated from them on the folder's netlist and
+parasitics, with the arrival at that register added in as a number.
 
-Clock and reset
----------------
+- An input delay is the budget plus the late arrival for ``-max`` and plus
+  the early arrival for ``-min``. An output delay is the budget less the
+  same arrival. This is how sign-off's timer reads a reference pin.
+- The arrival differs by about 90 ps (partition) and 180 ps (top) between
+  SS and FF, so each corner has a file of its own.
+- The head of each file names its source, mode, corner and the arrivals that
+  were added. Times are in ps and capacitances in fF.
 
-``clk`` is the only clock: 1.111 ns in the functional mode and 10 ns in scan
-shift, with 33 ps of setup and 8 ps of hold uncertainty. The stream ports
-carry 440 ps of input and output delay from the chip's side, counted from the
-mean clock arrival at the engine's port registers, and the other ports 40%
-of the period. ``rst_n`` is synchronous and active low, at least 4 cycles
-long. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the cycle after
-``rst_n`` is first sampled low, and the ports reopen in the fifth cycle after
-it is sampled high.
+.. list-table::
+   :header-rows: 1
 
-Power
+   * - Mode
+     - Period
+     - ``scan_en``
+     - Timed
+   * - ``func``
+     - 1,111 ps
+     - 0 (case analysis)
+     - Functional paths
+   * - ``shift``
+     - 10,000 ps
+     - 1 (case analysis)
+     - Shift paths
+
+Both modes have 33 ps of setup and 8 ps of hold uncertainty, 5% early and
+late derates on cells and nets, and 10% on the SRAMs. The inputs are driven
+by ``BUFx4_ASAP7_75t_R``, and the outputs carry 5 fF at the top and 8 fF in
+the partition. The port budgets are the specification's (*Yser-TQR engine
+specification*, Partition budgets, and the 440 ps of the stream ports).
+
+Timing reports
+--------------
+
+The reports of each mode and corner are written from the folder's netlist,
+parasitics, constraints and timing views alone, with the kit's cells and
+SRAM views by path. The top reads the partition's timing view from the
+partition's folder. ``make handoff`` fails on any of these:
+
+- a missing file
+- a name in the constraints that matches nothing
+- a loaded net without parasitics
+- a constraint gap, such as a port without delay, an unclocked register, an
+  unconstrained endpoint or a loop
+
+The timer of the reports reads setup 4 to 5 ps below sign-off's timer at SS
+in the functional mode and hold within 0.6 ps. The manifest gives both.
+
+.. list-table:: Worst slack in the functional mode (handoff-1)
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS (ps)
+     - Setup at SS, sign-off (ps)
+     - Hold at FF (ps)
+     - Hold at FF, sign-off (ps)
+   * - ``tqr_engine``
+     - +26.2
+     - +29.9
+     - +12.3
+     - +12.3
+   * - ``tqr_slice``
+     - +32.2
+     - +37.4
+     - +10.3
+     - +10.8
+
+Outline and abutment
+--------------------
+
+The top is 656.640 x 160.512 um and the partition 140.928 x 40.128 um.
+
+- Every signal pin of the top lies on the north edge, on M7. The south,
+  west and east edges have no signal pins, so the next engine abuts the
+  south edge.
+- M8 and M9 carry only the supply mesh. M9 has vertical straps over the
+  full height and M8 horizontal straps whose pins lie at the west and east
+  edges. The abstract blocks M1 to M9 over the whole die, so no chip wire
+  crosses the engine.
+- Shapes on M1 to M5 and M9 reach up to 0.023 um below the south edge (the
+  bottom row's VSS rail by 0.009 um), so the GDS extent starts at
+  y = -0.023 um. We have not run DRC on two abutted engines.
+- Every signal pin of the partition lies on its east edge, on M4 and M6, and
+  its supply pins are M7 straps. It carries no signal above M6.
+
+Pins
+~~~~
+
+Positions are in um from the lower left corner. Generated by
+``flow/handoff_tables.py`` from the LEF of each folder.
+
+.. list-table:: ``tqr_engine``
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Direction
+     - Count
+     - Side
+     - Layer
+     - Span (um)
+   * - Clock
+     - ``clk``
+     - input
+     - 1
+     - north
+     - M7
+     - x 328.1
+   * - Reset
+     - ``rst_n``
+     - input
+     - 1
+     - north
+     - M7
+     - x 330.3
+   * - Scan
+     - ``scan_en``
+     - input
+     - 1
+     - north
+     - M7
+     - x 179.9
+   * - Scan
+     - ``scan_in``
+     - input
+     - 24
+     - north
+     - M7
+     - x 145.0 to 147.5, 442.4 to 442.8, 510.7 to 511.6
+   * - Scan
+     - ``scan_out``
+     - output
+     - 24
+     - north
+     - M7
+     - x 146.1 to 147.0, 214.4 to 214.8, 441.9 to 442.3, 509.7 to 510.6
+   * - Stream in
+     - ``s_axis_tdata``
+     - input
+     - 256
+     - north
+     - M7
+     - x 279.8 to 312.5
+   * - Stream in
+     - ``s_axis_tlast``
+     - input
+     - 1
+     - north
+     - M7
+     - x 326.0
+   * - Stream in
+     - ``s_axis_tready``
+     - output
+     - 1
+     - north
+     - M7
+     - x 326.2
+   * - Stream in
+     - ``s_axis_tvalid``
+     - input
+     - 1
+     - north
+     - M7
+     - x 326.3
+   * - Stream out
+     - ``m_axis_tdata``
+     - output
+     - 256
+     - north
+     - M7
+     - x 330.4 to 363.0
+   * - Stream out
+     - ``m_axis_tlast``
+     - output
+     - 1
+     - north
+     - M7
+     - x 363.2
+   * - Stream out
+     - ``m_axis_tready``
+     - input
+     - 1
+     - north
+     - M7
+     - x 363.3
+   * - Stream out
+     - ``m_axis_tvalid``
+     - output
+     - 1
+     - north
+     - M7
+     - x 363.4
+
+.. list-table:: ``tqr_slice``, all on the east edge
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Direction
+     - Count
+     - Layer
+     - Span (um)
+   * - Bank read
+     - ``bank_rd_data``, ``bank_rd_tag``, ``bank_rd_valid``
+     - input
+     - 256, 8, 1
+     - M4, M6
+     - y 3.1 to 19.7
+   * - Bank write
+     - ``bank_wr_data``, ``bank_wr_tag``, ``bank_wr_valid``
+     - output
+     - 256, 3, 1
+     - M4, M6
+     - y 20.0 to 36.3
+   * - Broadcast
+     - ``bcast_data``, ``bcast_valid``
+     - input
+     - 32, 1
+     - M4, M6
+     - y 0.9 to 3.0
+   * - Clock
+     - ``clk``
+     - input
+     - 1
+     - M6
+     - y 19.9
+   * - Reset
+     - ``rst_n``
+     - input
+     - 1
+     - M4
+     - y 19.8
+   * - Control
+     - ``ctl_col``, ``ctl_kind``, ``ctl_op``, ``ctl_refl``, ``ctl_valid``
+     - input
+     - 4, 2, 4, 4, 1
+     - M4, M6
+     - y 38.5 to 39.4
+   * - Partials
+     - ``part_data``, ``part_flag``, ``part_valid``
+     - output
+     - 32, 1, 1
+     - M4, M6
+     - y 36.4 to 38.5
+   * - Scan
+     - ``scan_en``, ``scan_in``
+     - input
+     - 1, 2
+     - M4, M6
+     - y 39.5 to 39.6
+   * - Scan
+     - ``scan_out``
+     - output
+     - 2
+     - M4, M6
+     - y 0.7
+   * - Slice number
+     - ``slice_id``
+     - input
+     - 3
+     - M4, M6
+     - y 0.8 to 0.9
+
+.. list-table:: Supply straps
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Straps
+     - Count per rail
+     - Least pitch (um)
+   * - ``tqr_engine``
+     - M9
+     - vertical, full height
+     - 53
+     - 12.50
+   * - ``tqr_engine``
+     - M8
+     - horizontal, pins at the west and east edges
+     - 15
+     - 10.80
+   * - ``tqr_slice``
+     - M7
+     - vertical, full height
+     - 13
+     - 10.80
+
+Clock
 -----
 
-VDD and VSS come from flip-chip bumps on a 50 um pitch for each rail, onto
-the engine's M8/M9 mesh. M8 and M9 carry no signals. The engine's share of
-the 3% static drop is 2% for the top and 1% for each partition. The SRAMs are
-counted at 5 mW for each tile bank and 3 mW for the reflector bank.
+``clk`` is the only clock, 900 MHz in the functional mode and 100 MHz in
+scan shift. The timing views carry the clock latency as minimum and maximum
+clock tree path tables on ``clk``. The port delays of the constraints count
+from the mean arrival at the registers, and sign-off holds every port
+register within 5% of the period (55.6 ps) of that mean at each corner. In
+signoff-top-9 the farthest of the top's 801 port registers lay 23.7 ps from
+it at SS, and in signoff-slice-8 the farthest of the partition's 609 lay
+15.1 ps from it.
 
-Test
+.. list-table:: Clock latency (rising clock, 20 ps slew at ``clk``)
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Timing view min (ps)
+     - Timing view max (ps)
+     - Sign-off mean (ps)
+   * - ``tqr_engine``
+     - SS
+     - 276.2
+     - 507.0
+     - 434.5
+   * - ``tqr_engine``
+     - TT
+     - 218.4
+     - 389.5
+     - 320.7
+   * - ``tqr_engine``
+     - FF
+     - 185.3
+     - 321.2
+     - 257.3
+   * - ``tqr_slice``
+     - SS
+     - 156.6
+     - 201.1
+     - 197.9
+   * - ``tqr_slice``
+     - TT
+     - 117.8
+     - 146.6
+     - 142.8
+   * - ``tqr_slice``
+     - FF
+     - 95.2
+     - 115.5
+     - 112.4
+
+The partition's timing views were written in the flow's mode, with
+``scan_en`` free, so they hold the shift paths as well, and a functional run
+at the top times those paths too.
+
+Power and supply
+----------------
+
+VDD and VSS come from flip-chip bumps on a 50 um pitch for each rail, 39 per
+rail, onto the M8/M9 mesh. Sign-off's static drop analysis rests on these
+assumptions:
+
+- The supply is 0.70 V, as at the typical corner.
+- Each rail is fed at 351 points along the M9 straps under the bumps' 16 um
+  pads.
+- Each tile bank draws 5 mW and the reflector bank 3 mW.
+- Each partition instance draws its own workload power (2.97 mW), spread
+  over its M7 pins.
+- The 3% static drop is shared as 2% for the top and 1% for each partition.
+
+.. list-table:: Power at the sustained workload (``test=workload``, TT) and static drop
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+     - Of it, SRAMs and partitions (mW)
+     - Drop, VDD
+     - Drop, VSS
+   * - ``tqr_engine`` (signoff-top-9)
+     - 104.6
+     - 89.8
+     - 1.17% (8.19 mV)
+     - 1.09% (7.66 mV)
+   * - ``tqr_slice`` (signoff-slice-8)
+     - 2.97
+     - 0
+     - 0.23% (1.59 mV)
+     - 0.22% (1.52 mV)
+
+Leakage needs no activity, so it is taken from the hand-off timing sessions
+(handoff-1). The partitions' timing views carry no power, so the engine's
+figure adds eight partitions to the top's.
+
+.. list-table:: Leakage
+   :header-rows: 1
+
+   * - Corner
+     - Partition (mW)
+     - Top's own cells (mW)
+     - SRAMs (mW)
+     - Engine (mW)
+   * - SS
+     - 0.083
+     - 0.500
+     - 1.160
+     - 2.324
+   * - TT
+     - 0.007
+     - 0.070
+     - 1.160
+     - 1.286
+   * - FF
+     - 0.004
+     - 0.040
+     - 1.160
+     - 1.233
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and must be held low for at least 4
+cycles. The stream ports close one cycle after ``rst_n`` is first sampled low
+and reopen 4 cycles after it is sampled high (*Yser-TQR interface*, Reset).
+
+Scan
 ----
 
-Full scan with mux-D flops, 24 chains: chain 2s and 2s+1 run through
-partition s, and chains 16 to 23 through the top's own flops, each of at most
-about 2,200 flops. Scan flops have only an inverted output, so a chain
-inverts at every flop. Hold ``scan_en`` at 0 in functional operation.
-Clock gates take their test enable from ``scan_en``.
+The engine has 24 mux-D chains. Chains 2s and 2s+1 run through partition s,
+and chains 16 to 23 through the top's own flops. Hold ``scan_en`` at 1 to
+shift at up to 100 MHz and at 0 in functional operation. The clock gates take
+their test enable from ``scan_en``, so every flop shifts.
 
-Status
-------
+.. list-table:: Chains (handoff-1)
+   :header-rows: 1
 
-See the README for what is signed off. Figures that rest on the SRAMs'
-typical-only timing views are estimates.
+   * - Chains
+     - Length (flops)
+     - Inversions
+   * - 0, 2, ..., 14
+     - 2,177
+     - 2,225
+   * - 1, 3, ..., 15
+     - 2,178
+     - 2,180
+   * - 16 to 23
+     - 1,359
+     - 1,359
+
+Scan flops have only an inverted output, so every flop inverts. The
+inverters that repair put on the chains add 48 inversions to each even
+partition chain and 2 to each odd one. A value
+reaches scan-out inverted when the count in ``scan/tqr_engine_flops.csv``
+for its flop is odd. The tables are read from the final netlist, and
+``make handoff`` fails if a chain meets a cell that is no scan flop, buffer
+or inverter, or if a scan flop lies on no chain.
+
+Estimates
+---------
+
+The SRAMs have a typical view only, which every corner uses. These figures
+therefore rest on estimates:
+
+- timing of paths into and out of the SRAMs at SS and FF, which are derated
+  by 10% either way
+- the top's power and leakage, in which each SRAM leaks as at TT (1.16 mW in
+  all) and draws 5 mW or 3 mW in the drop analysis
+- the top's static drop
+
+Refreshing these notes
+----------------------
+
+The top's layout will change in a later run. After ``make signoff`` on it:
+
+- replace the tables of pins, supply straps, clock latency, leakage and
+  worst slack with those in ``build/handoff/integration_tables.rst``;
+- take the power and drop figures and the port register distances from the
+  new sign-off runs;
+- take the chain lengths from ``scan/tqr_engine_chains.csv``;
+- update the run names and the commit at the head of these notes.
