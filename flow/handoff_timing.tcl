@@ -41,7 +41,7 @@ foreach {-> name} [regexp -all -inline -line {^set_driving_cell .*-lib_cell (\S+
     if {![llength [get_lib_cells -quiet */$name]]} { lappend unmatched "lib_cell $name" }
 }
 if {[llength $unmatched]} {
-    error "handoff timing: [llength $unmatched] names in $sdc match nothing, as [lrange $unmatched 0 4]"
+    error "handoff timing: names in $sdc that match nothing: [llength $unmatched], as [lrange $unmatched 0 4]"
 }
 
 read_spef $spef

@@ -98,7 +98,7 @@ message.
      - missing ``tqr_slice_SS.spef``
    * - Timing reports
      - A ``set_load`` on a port that does not exist
-     - 1 name matches nothing (``ports scan_out_spare``)
+     - names that match nothing: 1 (``ports scan_out_spare``)
    * - Timing reports
      - The scan outputs' output delays removed
      - constraint gaps: 2 output ports missing ``set_output_delay``, 2 unconstrained endpoints
