@@ -106,8 +106,8 @@ partition's folder. ``make handoff`` fails on any of these:
 - a constraint gap, such as a port without delay, an unclocked register, an
   unconstrained endpoint or a loop
 
-The timer of the reports reads setup 4 to 5 ps below sign-off's timer at SS
-in the functional mode and hold within 0.6 ps. The manifest gives both.
+The timer of the reports reads setup up to 5 ps below sign-off's timer (at
+SS, and at TT for the top) and hold within 0.6 ps. The manifest gives both.
 
 .. list-table:: Worst slack in the functional mode (handoff-1)
    :header-rows: 1
