@@ -39,6 +39,7 @@
       "+test=workload",
       "+test=dense",
       "+test=reverse",
+      "+test=upper",
       "+test=edge",
       "+test=errors",
       "+test=onetile",

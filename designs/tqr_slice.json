@@ -42,6 +42,7 @@
       "+test=workload",
       "+test=dense",
       "+test=reverse",
+      "+test=upper",
       "+test=edge",
       "+test=errors",
       "+test=onetile",

@@ -331,9 +331,22 @@ def tall():
     return case
 
 
+def upper():
+    # The shortest matrix with a reflector tile in the upper half of the banks (index 32).
+    # Tiles 0 and 32 are random, so that tile 32's tau values differ from those of tile 0,
+    # whose bank words it would overwrite with address bit 7 lost. The zero tiles between
+    # them keep their TSQRTs short.
+    case = Case("upper", 8)
+    rows = tm.MAX_TILES // 2 + 1
+    tiles = {(i, 0): case.source.tile(-20, 20) if i in (0, rows - 1)
+             else [[0] * SIZE for _ in range(SIZE)] for i in range(rows)}
+    case.matrix("mostly zero", rows, 1, tiles, trace=True, flags=(False, False, False))
+    return case
+
+
 def main():
     start = time.time()
-    for build in (workload, reverse, edge, errors, onetile, dense, tall):
+    for build in (workload, reverse, edge, errors, onetile, dense, tall, upper):
         build().write()
     print("%.1f s" % (time.time() - start))
 
