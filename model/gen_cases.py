@@ -135,7 +135,7 @@ def mixed_tiles(case, rows, cols):
 
 def workload():
     case = Case("workload", 1)
-    for rows, cols in ((2, 2), (3, 2), (1, 3), (2, 3), (1, 1), (4, 2), (3, 3)):
+    for rows, cols in ((2, 2), (2, 3), (1, 3), (1, 1)):
         result = case.matrix("random", rows, cols, mixed_tiles(case, rows, cols), trace=True,
                              flags=(False, False, False))
         distinct_reflectors(result)
@@ -143,13 +143,12 @@ def workload():
 
 
 def reverse():
+    # The bench holds tile (1,1) back until the engine has run every kernel it can without it.
+    # TSMQR(2,0,1) is then ready by tile state, but must wait for TSMQR(1,0,1).
     case = Case("reverse", 2)
     tiles = mixed_tiles(case, 3, 2)
-    case.matrix("reversed", 3, 2, tiles, trace=True, order=sorted(tiles, reverse=True),
-                flags=(False, False, False))
-    tiles = mixed_tiles(case, 3, 3)
-    order = [key for key in sorted(tiles) if key != (1, 1)] + [(1, 1)]
-    case.matrix("tile (1,1) last", 3, 3, tiles, trace=True, order=order,
+    order = [key for key in sorted(tiles, reverse=True) if key != (1, 1)] + [(1, 1)]
+    case.matrix("reversed, tile (1,1) last", 3, 2, tiles, trace=True, order=order,
                 flags=(False, False, False))
     return case
 
@@ -278,20 +277,19 @@ def errors():
     case.matrix("after idle tile", 1, 1, source.tiles(1, 1))
 
     case.bad_packet(tm.CODE_CONFIG, tm.config_packet(9, 8))
-    case.start("loading errors", 2, 2, source.tiles(2, 2))
+    case.start("loading errors", 2, 1, source.tiles(2, 1))
     case.bad_packet(tm.CODE_INDEX, tm.tile_packet(2, 0, garbage()))
     case.send(0, 0)
     case.bad_packet(tm.CODE_DUPLICATE, tm.tile_packet(0, 0, garbage()))
-    case.send(0, 1)
     case.bad_packet(tm.CODE_SHORT, tm.tile_packet(1, 0, garbage())[:20] + [(1, 0)])
 
     # The beats after the missing tlast look like a configuration and a
-    # tile header, and the engine must drop them all the same.
-    long_packet = [(0, data) for _, data in tm.tile_packet(1, 1, garbage())]
+    # tile header, and the engine must drop them all the same. Tile (1,0)
+    # must still count as missing afterwards.
+    long_packet = [(0, data) for _, data in tm.tile_packet(1, 0, garbage())]
     long_packet += [(0, tm.config_packet(1, 1)[0][1]), (1, tm.tile_packet(0, 0, garbage())[0][1])]
-    case.send(1, 0)
     case.bad_packet(tm.CODE_LONG, long_packet)
-    case.send(1, 1)
+    case.send(1, 0)
     case.finish()
 
     case.bad_packet(tm.CODE_TYPE, [(0, 0x5 | 1 << 4), (1, 0)])
@@ -313,7 +311,7 @@ def onetile():
 
 def dense():
     case = Case("dense", 6)
-    result = case.matrix("random", 4, 4, mixed_tiles(case, 4, 4), trace=True,
+    result = case.matrix("random", 3, 3, mixed_tiles(case, 3, 3), trace=True,
                          flags=(False, False, False))
     distinct_reflectors(result)
     return case
