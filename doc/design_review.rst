@@ -92,7 +92,7 @@ Second review
      - With tile (1,1) arriving last, readiness by tile state alone runs TSMQR with reflectors (2,0) before the one with (1,0), which gives a different R
      - serious
      - Per-tile kernel counters in the dependency rules, which fix the order of every kernel on one tile
-     - ``test=reverse`` (tiles in reverse order, and tile (1,1) last)
+     - ``test=reverse`` (tiles in reverse order, and tile (1,1) held back until the engine has run every kernel it can without it)
    * - S3
      - The top's IR analysis counts the SRAMs but not the partitions' current
      - serious

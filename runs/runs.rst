@@ -286,3 +286,12 @@ third, recorded as make-signoff-3.
      -
      -
      -
+   * - bench-4
+     - both
+     - RTL bench: ``test=upper`` against mutant 22, shorter cases, S2 set up in ``test=reverse``
+     -
+     -
+     -
+     -
+     -
+     -
