@@ -72,11 +72,12 @@ BAD := $(BUILD)/bad_inputs
 EXPECT_FAILURE := tests/bad_inputs/expect_failure.sh
 .PHONY: bad-inputs bad-bench bad-scan bad-flat bad-clock bad-floorplan
 
-bad-inputs: bad-bench bad-scan bad-flat bad-clock bad-floorplan
+bad-inputs: bad-bench bad-scan bad-flat bad-clock bad-floorplan bad-handoff
 
 # Kernel lists whose first panel kernel has one zero-sigma column more or less than the model
-# found, on the port timing of test=onetile and on the trace records of test=tall, and an RTL
-# copy that dispatches while the trace queue is full
+# found, on the port timing of test=onetile and on the trace records of test=tall, an RTL copy
+# that dispatches while the trace queue is full, one whose reflector bank loses address bit 7,
+# and one whose scoreboard orders the updates of a tile by tile state alone
 bad-bench:
 	rm -rf $(BAD)/bench && mkdir -p $(BAD)/bench/cases
 	cp -r tests/cases/onetile tests/cases/tall $(BAD)/bench/cases/
@@ -89,6 +90,12 @@ bad-bench:
 	python3 tests/bad_inputs/free_trace_queue.py rtl $(BAD)/bench/rtl
 	$(EXPECT_FAILURE) "bench, trace queue" "while the trace queue was full" $(BAD)/bench/queue.log \
 	    env RTL_DIR=$(BAD)/bench/rtl BENCH_DIR=$(BAD)/bench/out_queue tests/bench/run_bench.sh tall
+	python3 tests/bad_inputs/stick_tau_address.py rtl $(BAD)/bench/rtl_tau
+	$(EXPECT_FAILURE) "bench, reflector bank address bit 7" "tau packet [(]0,0[)], beat [0-9]+ differs" $(BAD)/bench/tau.log \
+	    env RTL_DIR=$(BAD)/bench/rtl_tau BENCH_DIR=$(BAD)/bench/out_tau tests/bench/run_bench.sh upper
+	python3 tests/bad_inputs/order_by_tile_state.py rtl $(BAD)/bench/rtl_order
+	$(EXPECT_FAILURE) "bench, kernel order on one tile" "TSMQR[(]2,0,1[)] dispatched at [0-9]+ before it was ready" $(BAD)/bench/order.log \
+	    env RTL_DIR=$(BAD)/bench/rtl_order BENCH_DIR=$(BAD)/bench/out_order tests/bench/run_bench.sh reverse
 
 # A partition netlist whose first scan flop has its clock pin tied low
 bad-scan: $(SLICE)/8_final.v
