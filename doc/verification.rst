@@ -32,11 +32,13 @@ Testbench runs
    * - Run
      - Content
    * - ``test=workload``
-     - Seven matrices back to back (2x2, 3x2, 1x3, 2x3, 1x1, 4x2, 3x3), trace on. Prints the update and loop figures
+     - Four matrices back to back (2x2, 2x3, 1x3, 1x1), trace on. Prints the update and loop figures
    * - ``test=dense``
-     - One 4x4 matrix, trace on
+     - One 3x3 matrix, trace on
    * - ``test=reverse``
-     - Tiles in reverse order, and tile (1,1) last in a 3x3 (second review, S2)
+     - A 3x2 matrix, trace on, with tiles in reverse order and tile (1,1) last. The bench holds (1,1) back until the engine has completed every kernel that can run without it, so TSMQR(2,0,1) is ready by tile state alone and must wait for TSMQR(1,0,1) (second review, S2)
+   * - ``test=upper``
+     - A 33x1 matrix, trace on. Tile 32 is the first reflector tile in the upper half of the tile and reflector banks (address bit 7). Tiles 0 and 32 are random and the rest are zero, so its TSQRTs are short (37,000 cycles)
    * - ``test=edge``
      - Zero column, zero diagonal, zero tiles, 1e-20 scaling, infinities, NaN, elements beyond the range, with their status flags (R5, S4); a pair sum that rounds into the next binade, an infinity against a finite sum one binade below it, and a tile whose columns cancel down to ties in the FMAs' rounding
    * - ``test=errors``
@@ -85,7 +87,15 @@ Other checks
   record own-checks-3). The bench's exact panel latencies fail on a kernel
   list with one zero-sigma column more or less than the model found, at the
   ports in ``test=onetile`` and in the trace records of ``test=tall``
-  (record bench-3).
+  (record bench-3). ``test=upper`` fails on an RTL copy whose reflector
+  bank loses address bit 7, and ``test=reverse`` on one whose scoreboard
+  orders the updates of a tile by tile state alone (record bench-4).
+- ``make handoff`` takes a level's views only from a sign-off run that
+  passed on the current layout and constraints, and its timing reports,
+  read from the hand-off folder alone, fail on a missing file, an
+  unmatched constraint name, a loaded net without parasitics or a
+  constraint gap. ``make bad-handoff`` shows each of these checks and the
+  scan chain tracing failing on a broken copy (record handoff-1).
 - The floorplan check holds the placed design to its outline, utilization,
   SLVT share, keep-outs, taps, pin sides, layers and order, macro order and
   orientation, scan chains and routing layers.
@@ -437,13 +447,12 @@ where a test can reach them:
   input beat. ``test=errors`` now holds each record at the output and ends
   with two bad packets back to back. A build with this change made by hand
   in the RTL fails the run, and the unchanged RTL passes (run bench-2);
-- at the top, a stuck address bit 7 of the reflector bank. Only a matrix
-  with a reflector tile at index 32 or more shows it, and the shortest such
-  run is too long for the sign-off bench's 40 s. ``test=tall`` fails under
-  this mutant (the tau packets of tiles 0 and 16 differ at the drain) and
-  passes without it, on the mutated build of the top's sign-off run (record
-  bench-3). Sign-off's own mutant check runs only the bench's listed runs,
-  so it still counts this mutant as a survivor.
+- at the top, a stuck address bit 7 of the reflector bank. ``test=upper``
+  puts tile 32's tau values through the upper half of the bank and fails
+  under this mutant (tau packet (0,0) carries tile 32's values), on a copy
+  of the RTL made by ``tests/bad_inputs/stick_tau_address.py``, and
+  sign-off's mutant check catches it (record bench-4). ``test=tall`` also
+  fails under it and stays the long run.
 
 The survivors below have no test, and the reading of the RTL found none
 possible. This reading was not proved by a tool:
@@ -468,11 +477,8 @@ Other gaps:
 
 - The bench does not check the dispatch priority, which the interface
   leaves free.
-- The eleven runs took 38.0 s in all in the top's run of make-signoff-3
-  (34.3 s in the partition's), against 40 s, and 41 to 46 s in earlier runs
-  made beside other jobs on the same machine. A profile of ``test=dense`` put about a third of
-  its time in the simulator's scheduler, which the clock gates' many gated
-  clocks load, and most of the rest in the FMAs and the SRAM models.
+- The twelve runs took 27.4 s in all in the top's bench check and 25.8 s in
+  the partition's, made beside other jobs (record bench-4), against 40 s.
 - The review's run with the loop padded to 28 cycles does not exist. The
   slice reads a row file value 8 cycles after its update, so the loop can
   grow to 24 at most at the full update rate, and only with a new issue
