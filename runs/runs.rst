@@ -295,3 +295,21 @@ third, recorded as make-signoff-3.
      -
      -
      -
+   * - handoff-1
+     - both
+     - hand-off folders from make-signoff-3's build, timed from the folders alone
+     - +32.3 (slice), +26.2 (top), hand-off reports
+     - 0
+     - +10.3 (slice), +12.3 (top)
+     -
+     -
+     -
+   * - place-4
+     - ``tqr_engine``
+     - grid cuts drawn by the grid script, full-adder cell barred, routed to GDS
+     - +64.7 placed, +34.8 routed (flow report)
+     - 0
+     - +13.0 (flow report, FF)
+     - 7 at placement, 0 after detailed route
+     - 0 router violations
+     - not recorded
