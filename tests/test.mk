@@ -129,3 +129,26 @@ bad-floorplan: $(SLICE)/4_place.odb
 	@grep -qE "check FAIL +utilization" $(BAD)/floorplan/check.log \
 	    || (echo "bad input, floorplan check: utilization did not fail"; exit 1)
 	@echo "bad input, floorplan check, utilization: $$(grep -m1 -E 'check FAIL +utilization' $(BAD)/floorplan/check.log)"
+
+# FORMAL
+# Proofs on the units that the four surviving mutants of sign-off's mutant check cannot change
+# any output from an arbitrary start with the specification's reset rule. The two partition-level
+# miters of mutants 98 and 90 (m98_partition, m90_partition) end in a counterexample and are
+# run by hand.
+FORMAL_PROOFS := m106 m100_sequencer m100_slice
+.PHONY: formal bad-formal
+
+formal: $(addprefix formal-,$(FORMAL_PROOFS))
+
+formal-%:
+	tests/formal/run_proof.sh $*
+
+# Each miter on a copy that the bench tells from the design, or with an environment that lets
+# the copy see an operation the design does not, must end in a counterexample.
+bad-formal:
+	$(EXPECT_FAILURE) "formal, delay line bit" "counterexample" $(BAD)/formal/m106_bad.log \
+	    tests/formal/run_proof.sh m106_bad
+	$(EXPECT_FAILURE) "formal, panel ALPHA column" "counterexample" $(BAD)/formal/m100_sequencer_bad.log \
+	    tests/formal/run_proof.sh m100_sequencer_bad
+	$(EXPECT_FAILURE) "formal, valid on a DOT" "counterexample" $(BAD)/formal/m100_slice_bad.log \
+	    tests/formal/run_proof.sh m100_slice_bad
