@@ -131,11 +131,10 @@ bad-floorplan: $(SLICE)/4_place.odb
 	@echo "bad input, floorplan check, utilization: $$(grep -m1 -E 'check FAIL +utilization' $(BAD)/floorplan/check.log)"
 
 # FORMAL
-# Proofs on the units that the four surviving mutants of sign-off's mutant check cannot change
-# any output from an arbitrary start with the specification's reset rule. The two partition-level
-# miters of mutants 98 and 90 (m98_partition, m90_partition) end in a counterexample and are
-# run by hand.
-FORMAL_PROOFS := m106 m100_sequencer m100_slice
+# Proofs on the units that mutants 106 and 100 of sign-off's mutant check change no output, and
+# that mutant 98 changes the partition's partial port only during a reset and the five cycles
+# after it. The miters m98_partition and m90_partition are not proofs and are run by hand.
+FORMAL_PROOFS := m106 m100_sequencer m100_slice m98_window
 .PHONY: formal bad-formal
 
 formal: $(addprefix formal-,$(FORMAL_PROOFS))
@@ -143,8 +142,9 @@ formal: $(addprefix formal-,$(FORMAL_PROOFS))
 formal-%:
 	tests/formal/run_proof.sh $*
 
-# Each miter on a copy that the bench tells from the design, or with an environment that lets
-# the copy see an operation the design does not, must end in a counterexample.
+# Each miter on a copy that the bench tells from the design, with an environment that lets the
+# copy see an operation the design does not, or with a window one cycle too short, must end in
+# a counterexample.
 bad-formal:
 	$(EXPECT_FAILURE) "formal, delay line bit" "counterexample" $(BAD)/formal/m106_bad.log \
 	    tests/formal/run_proof.sh m106_bad
@@ -152,3 +152,5 @@ bad-formal:
 	    tests/formal/run_proof.sh m100_sequencer_bad
 	$(EXPECT_FAILURE) "formal, valid on a DOT" "counterexample" $(BAD)/formal/m100_slice_bad.log \
 	    tests/formal/run_proof.sh m100_slice_bad
+	$(EXPECT_FAILURE) "formal, partial window of 4" "counterexample" $(BAD)/formal/m98_window_bad.log \
+	    tests/formal/run_proof.sh m98_window_bad

@@ -292,7 +292,8 @@ def main():
     json.dump(design, open(args.product, "w"))
     shared = len(obligations)
     groups = sorted(set(re.sub(r"\[\d+\]$", "", path) for path in separate))
-    print(f"product: {shared} shared registers, {len(separate)} separate ({', '.join(groups)}), "
+    listed = ", ".join(groups) if len(groups) <= 16 else f"{len(groups)} groups"
+    print(f"product: {shared} shared registers, {len(separate)} separate ({listed}), "
           f"{len(own)} of the environment, {len(start_inputs)} start bits")
     if args.report:
         with open(args.report, "w") as out:

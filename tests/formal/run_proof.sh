@@ -33,12 +33,17 @@ case $name in
         unit=tqr_slice; files=$slice_files; miter=slice_miter; patch=""
         defines="-DIDLE_VALID"; [ "$name" = m100_slice_bad ] && defines="-DIDLE_VALID -DIDLE_OP=1"
         region=(op_valid) ;;
+    m98_window|m98_window_bad)
+        unit=tqr_slice; files=$slice_files; miter=slice_miter; patch=mutants/m98.patch
+        defines="-DPART_WINDOW=5"; [ "$name" = m98_window_bad ] && defines="-DPART_WINDOW=4"
+        region=(u_control.part_stage u_control.adder_from_products 'u_pair_adder.s1_*' u_pair_adder.sum u_pair_adder.x_ext u_pair_adder.result)
+        cut=(product top_word) ;;
     m98_partition)
         unit=tqr_slice; files=$slice_files; miter=slice_miter; patch=mutants/m98.patch
         region=(u_control.part_stage) ;;
     m90_partition)
         unit=tqr_slice; files=$slice_files; miter=slice_miter; patch=mutants/m90.patch
-        region=('u_operand_regs.g_parity*') ;;
+        region=('*') ;;
     *)
         echo "formal: no proof named $name"; exit 2 ;;
 esac
@@ -97,7 +102,7 @@ timeout "$time_limit" yosys-abc -c "read_aiger $work/product.aig; print_stats; d
 status=$?
 set -e
 seconds=$(( $(date +%s) - start ))
-closed=$(grep -E -m1 "proved using|Latches = +0\. Nodes = +0\." "$work/proof.log" | sed -e 's/^ *//' -e 's/ *Time.*//' || true)
+closed=$(grep -E -m1 "proved using|Latches = +0\. Nodes = +0\.|Verification of invariant" "$work/proof.log" | sed -e 's/^ *//' -e 's/ *Time.*//' || true)
 
 if [ $status -eq 0 ] && grep -q "Networks are equivalent" "$work/proof.log"; then
     echo "formal $name: PROVED in $seconds s ($closed)"

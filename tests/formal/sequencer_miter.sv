@@ -16,18 +16,23 @@ module sequencer_miter (
 );
 
   // RESET RULE
-  // Every low pulse of the sequencer's reset lasts at least the specification's minimum of four
-  // cycles, because the reset tree copies the pin.
+  // The trace starts in a reset pulse, and every pulse of the sequencer's reset lasts at least the
+  // specification's minimum of four cycles, because the reset tree copies the pin.
+  logic       in_pulse = 1'b1;
   logic [2:0] low_count = '0;
   logic       rst_n;
 
-  assign rst_n = reset_request_n && (low_count == 3'd0 || low_count == 3'd4);
+  assign rst_n = !(!reset_request_n || (in_pulse && low_count != 3'd4));
 
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n) begin
+      in_pulse <= 1'b0;
       low_count <= '0;
-    else if (low_count != 3'd4)
-      low_count <= low_count + 3'd1;
+    end else begin
+      in_pulse <= 1'b1;
+      if (low_count != 3'd4)
+        low_count <= low_count + 3'd1;
+    end
   end
 
   // COPIES

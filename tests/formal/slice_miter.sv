@@ -19,18 +19,23 @@ module slice_miter (
 );
 
   // RESET RULE
-  // Every low pulse of the partition's reset lasts at least the specification's minimum of
-  // four cycles, because the reset tree copies the pin.
+  // The trace starts in a reset pulse, and every pulse of the partition's reset lasts at least the
+  // specification's minimum of four cycles, because the reset tree copies the pin.
+  logic       in_pulse = 1'b1;
   logic [2:0] low_count = '0;
   logic       rst_n;
 
-  assign rst_n = reset_request_n && (low_count == 3'd0 || low_count == 3'd4);
+  assign rst_n = !(!reset_request_n || (in_pulse && low_count != 3'd4));
 
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n) begin
+      in_pulse <= 1'b0;
       low_count <= '0;
-    else if (low_count != 3'd4)
-      low_count <= low_count + 3'd1;
+    end else begin
+      in_pulse <= 1'b1;
+      if (low_count != 3'd4)
+        low_count <= low_count + 3'd1;
+    end
   end
 
   // CONTROL VALID OF THE COPY
@@ -106,13 +111,33 @@ module slice_miter (
     .bcast_data    (bcast_data)
   );
 
+  // CYCLES SINCE RESET
+  logic [3:0] since_reset = '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      since_reset <= '0;
+    else if (since_reset != 4'd15)
+      since_reset <= since_reset + 4'd1;
+  end
+
   // OUTPUTS IN EVERY CYCLE
+  // With PART_WINDOW the partial port is compared only where the design raises its valid, and
+  // the copy may raise a valid of its own during a reset and up to PART_WINDOW cycles after it.
+  logic part_differ;
+
+`ifdef PART_WINDOW
+  assign part_differ = (gold_part_valid && (!gate_part_valid || gold_part_data != gate_part_data))
+                    || (gate_part_valid && !gold_part_valid && rst_n && since_reset >= `PART_WINDOW);
+`else
+  assign part_differ = gold_part_valid != gate_part_valid || gold_part_data != gate_part_data;
+`endif
+
   assign differ = gold_scan_out != gate_scan_out
                 || gold_bank_wr_valid != gate_bank_wr_valid
                 || gold_bank_wr_data != gate_bank_wr_data
                 || gold_bank_wr_tag != gate_bank_wr_tag
-                || gold_part_valid != gate_part_valid
-                || gold_part_data != gate_part_data
+                || part_differ
                 || gold_part_flag != gate_part_flag;
   assign valid = 1'b1;
 
