@@ -454,24 +454,34 @@ where a test can reach them:
   sign-off's mutant check catches it (record bench-4). ``test=tall`` also
   fails under it and stays the long run.
 
-The survivors below have no test, and the reading of the RTL found none
-possible. This reading was not proved by a tool:
+Four survivors of the top's and the partition's default draws have no
+test that reaches them. Each was put to a proof on its unit, a miter of the
+design and the mutated copy from one arbitrary shared state, with every
+reset held for the specification's minimum of 4 cycles, ``scan_en`` low and
+all other inputs free (run formal-1, ``make formal``):
 
-- at the top, a valid flag raised on idle control words of the panel
-  schedule. These words carry operation code 0, and every user of the
-  valid flag (the slices' operation decoders and the tree's token) also
-  decodes the code, which 0 never matches;
-- a lost reset on a stage of the slice's control pipeline (the operation
-  delay line at the top, the partial-sum valid line in the partition's
-  run). These lines shift in zeros while the operation valid is in reset,
-  so what a reset leaves in them comes out within four cycles of its end:
-  a delayed write into the row file, which every kernel loads afresh before
-  it reads, or a partial-sum valid into the idle tree. The reading found
-  nothing that acts on either before the next kernel;
-- the slice's operand registers loading on a word whose tag asks for them
-  without its valid flag. The tag and data registers ahead of them load
-  only on a valid word, so such a load repeats the last word that was
-  loaded with its valid flag into the register that already holds it.
+- mutant 106 at the top, a lost reset on the slice control's operation
+  delay line, is proved to change no output of the partition;
+- mutant 100 at the top, a valid flag raised on idle panel words, is
+  proved on the sequencer to differ only in a control valid with operation
+  code 0, and on the partition to change no output with such a valid. That
+  the sequencer's valid reaches the partitions unchanged rests on a
+  reading of the top's wiring;
+- mutant 98 in the partition's run, a lost reset on the partial-sum valid
+  line, reaches the partition's partial port. A proof shows that it only
+  adds a partial valid during a reset and in the 5 cycles after it, with
+  the data equal wherever the design's valid is high. That the tree
+  ignores these valids is unproved, so it stays a survivor;
+- mutant 90 in the partition's run, the operand registers loading on a tag
+  without its valid flag, stays undecided (no difference in 12 cycles of
+  bounded search within 300 s). It loads a register when a reset falls one
+  cycle after a tag-7 word, or from the tag register's power-up value, and
+  is hidden only if every kernel loads its operand registers before
+  reading them, which is unproved.
+
+Each proof was seen to end in a counterexample on a bad input
+(``make bad-formal``). The equivalence checker was tried on mutant 106 in
+its sequential mode and gave no answer within 300 s.
 
 Other gaps:
 

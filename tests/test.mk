@@ -5,7 +5,7 @@
 
 .PHONY: test test-model test-units test-bench test-long equiv xprop
 
-test: test-model test-units test-bench test-long ci equiv xprop
+test: test-model test-units test-bench test-long ci equiv xprop formal
 
 test-model:
 	python3 model/test_model.py
