@@ -1,7 +1,8 @@
 # TESTS
 # The test command of the project: the model's checks, the unit benches, the bench with coverage
 # and mutants, the bench's long run, both levels through placement with their early sign-off and
-# floorplan check, equivalence of the placed netlists and the four-state reset simulation.
+# floorplan check, equivalence of the placed netlists, the four-state reset simulation and the
+# proofs of the mutant survivors.
 
 .PHONY: test test-model test-units test-bench test-long equiv xprop
 
