@@ -11,7 +11,9 @@ The rows signoff-slice-6, signoff-top-7 and own-checks-3 come from one
 ``make signoff`` from a clean checkout, recorded as make-signoff-1, and
 signoff-slice-7, signoff-top-8 and own-checks-4 from another, recorded as
 make-signoff-2, and signoff-slice-8, signoff-top-9 and own-checks-5 from a
-third, recorded as make-signoff-3.
+third, recorded as make-signoff-3. The rows signoff-slice-9, signoff-top-10
+and own-checks-6 come from make-signoff-4, the closing run on the legal top
+grid.
 
 .. list-table::
    :header-rows: 1
@@ -313,3 +315,30 @@ third, recorded as make-signoff-3.
      - 7 at placement, 0 after detailed route
      - 0 router violations
      - not recorded
+   * - signoff-slice-9
+     - ``tqr_slice``
+     - make-signoff-4 from a clean checkout, SIGNOFF PASS, goals judged
+     - +37.4
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 3,479.2
+   * - signoff-top-10
+     - ``tqr_engine``
+     - make-signoff-4 from a clean checkout, SIGNOFF PASS, hand-off folders
+     - +44.6
+     - 0
+     - +12.6
+     - 0 after detailed route
+     - 0 judged markers in 225 of 1,122 windows
+     - 10,895.7 (own cells)
+   * - own-checks-6
+     - both
+     - make-signoff-4: scan flush, flat timing, clock report, four-state reset, floorplan check
+     - +31.7 (flat)
+     - 0 (flat)
+     - +12.6 (flat, FF)
+     -
+     -
+     -

@@ -1,18 +1,18 @@
 name,figure,value
 tqr_engine,bench_loop_cycles,20
 tqr_engine,bench_update_cycles,553
-tqr_engine,cell_area_um2,9498.65
+tqr_engine,cell_area_um2,10895.7
 tqr_engine,core_area_um2,59463.1
 tqr_engine,die_area_um2,105399
 tqr_engine,excepted_endpoints,0
 tqr_engine,exceptions,2
-tqr_engine,hold_slack_ns,0.012261
+tqr_engine,hold_slack_ns,0.012587
 tqr_engine,period_ns,1.111
-tqr_engine,power_mw,104.633
-tqr_engine,setup_slack_ns,0.029931
-tqr_engine,synth_cells,46724
+tqr_engine,power_mw,103.618
+tqr_engine,setup_slack_ns,0.044559
+tqr_engine,synth_cells,47299
 tqr_engine,timed_endpoints,53674
-tqr_engine,wire_length_um,1.42719e+06
+tqr_engine,wire_length_um,1.52663e+06
 tqr_slice,bench_loop_cycles,20
 tqr_slice,bench_update_cycles,553
 tqr_slice,cell_area_um2,3479.18
@@ -22,7 +22,7 @@ tqr_slice,excepted_endpoints,0
 tqr_slice,exceptions,2
 tqr_slice,hold_slack_ns,0.010805
 tqr_slice,period_ns,1.111
-tqr_slice,power_mw,2.97412
+tqr_slice,power_mw,2.80149
 tqr_slice,setup_slack_ns,0.037377
 tqr_slice,synth_cells,18595
 tqr_slice,timed_endpoints,18170
