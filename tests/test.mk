@@ -17,9 +17,11 @@ test-units:
 	tests/unit/run_io_units.sh
 	tests/unit/run_engine_smoke.sh
 
-# Sign-off's function checks on the sources; a miss listed in tb/pending leaves the verdict open
+# Sign-off's function checks on the sources; a miss listed in tb/pending leaves the verdict open.
+# The goals are judged in the whole runs only, since the die-area goal needs a layout. Here the
+# bench itself fails on any loop or kernel latency other than the specification's.
 test-bench:
-	$(SIGNOFF_RUN) run signoff/tqr_engine.toml --only lock,design,bench,coverage,mutants,goals -j 4 --out build/signoff/test_engine
+	$(SIGNOFF_RUN) run signoff/tqr_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/test_engine
 	$(SIGNOFF_RUN) run signoff/tqr_slice.toml --only lock,design,bench -j 4 --out build/signoff/test_slice
 
 # Testbench runs too long for the sign-off bench's time budget
