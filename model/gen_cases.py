@@ -248,6 +248,24 @@ def edge():
     # bit of the FMA's sum: the sticky bit then depends on the count of trailing zeros.
     tiles = {(0, 0): cancelling_tile(source)}
     case.matrix("cancellation", 1, 1, tiles, flags=none)
+
+    # Two FMAs whose exact sum is a rounding tie but for addend bits below the window, so that
+    # only the sticky bit from the addend's trailing zeros rounds them up. Tile (0,0) has zero
+    # sigma everywhere and keeps its row 0, and alpha = 0 in the TSQRT gives tau = 1, so:
+    # - row 0 of column 1 computes fma(v(0,0), X[0][1], A[0][1]) at shift 57, with 6 trailing
+    #   zeros in the addend
+    # - row 2 of column 2 computes fma(-v(2,0), w, X[2][2]) at shift 60, with 8 trailing zeros,
+    #   where w = fma(v(0,0), X[0][2], 0)
+    # The pairs were found by search against the reference model and must change together.
+    top = [[0] * SIZE for _ in range(SIZE)]
+    bottom = [[0] * SIZE for _ in range(SIZE)]
+    for g, value in enumerate((0x3FDA9981, 0x3F41A634, 0x3F48150C)):
+        bottom[g][0] = value
+    top[0][1] = 0x30000040
+    bottom[0][1] = 0x3FDD0000
+    bottom[0][2] = 0x3FD2E31A
+    bottom[2][2] = 0xAE000100
+    case.matrix("sticky addends", 2, 1, {(0, 0): top, (1, 0): bottom}, flags=none)
     return case
 
 
