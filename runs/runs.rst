@@ -313,3 +313,12 @@ third, recorded as make-signoff-3.
      - 7 at placement, 0 after detailed route
      - 0 router violations
      - not recorded
+   * - bench-5
+     - both
+     - RTL bench: dispatch priority, a full trace queue in ``test=upper``, FMA sticky ties in ``test=edge``
+     -
+     -
+     -
+     -
+     -
+     -
