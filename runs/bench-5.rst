@@ -45,8 +45,9 @@ holds an exact rounding tie, which random data never gives. ``test=edge``
 has a new 2x1 matrix, "sticky addends". Tile (0,0) has zero sigma in every
 column, so the GEQRT leaves its row 0 as it came. Its A[0][0] is 0, so the
 TSQRT has tau = 1 and w equals the row sum. With column 0 of tile (1,0)
-fixed, the other elements were found by a search against the reference
-model:
+fixed, the other elements were found by a search that used the reference
+model's operations and a copy of the FMA's sticky logic (the search script
+was not kept):
 
 - row 0, column 1: fma(v(0,0), X[0][1], A[0][1]) with the addend shifted by
   57 and 6 trailing zeros in its significand (mutant 11 counts 7)
@@ -82,7 +83,7 @@ tool:
   lost, so the tau registers are loaded again and again in an update
   kernel. They load the same words, because only panel kernels write the
   bank, and the drain's reads of the bank never meet a kernel.
-- Top, 19: the slices' reset leaf stuck high, and top, 99, with partition,
+- Top, 19: slice 0's reset leaf stuck high, and top, 99, with partition,
   98: the reset of the slice's write-row pipeline lost (stage 4 of slice 5)
   or inverted. The slices' valid registers copy the top's control words,
   which the top clears at the first edge of its own reset, and the
