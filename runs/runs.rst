@@ -342,3 +342,12 @@ grid.
      -
      -
      -
+   * - bench-5
+     - both
+     - RTL bench: dispatch priority, a full trace queue in ``test=upper``, FMA sticky ties in ``test=edge``
+     -
+     -
+     -
+     -
+     -
+     -
