@@ -80,7 +80,9 @@ bad-inputs: bad-bench bad-scan bad-flat bad-clock bad-floorplan bad-handoff
 # Kernel lists whose first panel kernel has one zero-sigma column more or less than the model
 # found, on the port timing of test=onetile and on the trace records of test=tall, an RTL copy
 # that dispatches while the trace queue is full, one whose reflector bank loses address bit 7,
-# and one whose scoreboard orders the updates of a tile by tile state alone
+# one whose scoreboard orders the updates of a tile by tile state alone, one that ranks kernels by a
+# stale top-tile count, one that dispatches into a full output buffer, and FMAs that miscount the
+# addend's trailing zeros
 bad-bench:
 	rm -rf $(BAD)/bench && mkdir -p $(BAD)/bench/cases
 	cp -r tests/cases/onetile tests/cases/tall $(BAD)/bench/cases/
@@ -99,6 +101,18 @@ bad-bench:
 	python3 tests/bad_inputs/order_by_tile_state.py rtl $(BAD)/bench/rtl_order
 	$(EXPECT_FAILURE) "bench, kernel order on one tile" "TSMQR[(]2,0,1[)] dispatched at [0-9]+ before it was ready" $(BAD)/bench/order.log \
 	    env RTL_DIR=$(BAD)/bench/rtl_order BENCH_DIR=$(BAD)/bench/out_order tests/bench/run_bench.sh reverse
+	python3 tests/bad_inputs/stale_top_count.py rtl $(BAD)/bench/rtl_top_count
+	$(EXPECT_FAILURE) "bench, dispatch priority" "UNMQR[(]0,1[)] dispatched at [0-9]+ ahead of TSQRT[(]2,0[)]" $(BAD)/bench/priority.log \
+	    env RTL_DIR=$(BAD)/bench/rtl_top_count BENCH_DIR=$(BAD)/bench/out_priority tests/bench/run_bench.sh dense
+	python3 tests/bad_inputs/ignore_trace_room.py rtl $(BAD)/bench/rtl_room
+	$(EXPECT_FAILURE) "bench, full trace queue in test=upper" "TSQRT[(]5,0[)] dispatched at [0-9]+ while the trace queue was full" $(BAD)/bench/room.log \
+	    env RTL_DIR=$(BAD)/bench/rtl_room BENCH_DIR=$(BAD)/bench/out_room tests/bench/run_bench.sh upper
+	python3 tests/bad_inputs/miscount_addend_zeros.py rtl $(BAD)/bench/rtl_zeros_mask mask
+	$(EXPECT_FAILURE) "bench, addend zeros in slice 1" "matrix 16, result tile [(]0,0[)], beat 5 differs" $(BAD)/bench/zeros_mask.log \
+	    env RTL_DIR=$(BAD)/bench/rtl_zeros_mask BENCH_DIR=$(BAD)/bench/out_zeros_mask tests/bench/run_bench.sh edge
+	python3 tests/bad_inputs/miscount_addend_zeros.py rtl $(BAD)/bench/rtl_zeros_swap swap
+	$(EXPECT_FAILURE) "bench, addend zeros in slice 0" "matrix 16, result tile [(]0,0[)], beat 1 differs" $(BAD)/bench/zeros_swap.log \
+	    env RTL_DIR=$(BAD)/bench/rtl_zeros_swap BENCH_DIR=$(BAD)/bench/out_zeros_swap tests/bench/run_bench.sh edge
 
 # A partition netlist whose first scan flop has its clock pin tied low
 bad-scan: $(SLICE)/8_final.v
