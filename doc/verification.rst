@@ -38,9 +38,9 @@ Testbench runs
    * - ``test=reverse``
      - A 3x2 matrix, trace on, with tiles in reverse order and tile (1,1) last. The bench holds (1,1) back until the engine has completed every kernel that can run without it, so TSMQR(2,0,1) is ready by tile state alone and must wait for TSMQR(1,0,1) (second review, S2)
    * - ``test=upper``
-     - A 33x1 matrix, trace on. Tile 32 is the first reflector tile in the upper half of the tile and reflector banks (address bit 7). Tiles 0 and 32 are random and the rest are zero, so its TSQRTs are short (37,000 cycles)
+     - A 33x1 matrix, trace on. Tile 32 is the first reflector tile in the upper half of the tile and reflector banks (address bit 7). Tiles 0 and 32 are random and the rest are zero, so its TSQRTs are short (37,600 cycles). The output is held until cycle 6,400, so the trace queue fills and a dispatch waits
    * - ``test=edge``
-     - Zero column, zero diagonal, zero tiles, 1e-20 scaling, infinities, NaN, elements beyond the range, with their status flags (R5, S4); a pair sum that rounds into the next binade, an infinity against a finite sum one binade below it, and a tile whose columns cancel down to ties in the FMAs' rounding
+     - Zero column, zero diagonal, zero tiles, 1e-20 scaling, infinities, NaN, elements beyond the range, with their status flags (R5, S4); a pair sum that rounds into the next binade, an infinity against a finite sum one binade below it, a tile whose columns cancel down to ties in the FMAs' rounding, and a 2x1 matrix whose FMAs (row 0 of slice 0, row 2 of slice 1) round a tie on the addend's sticky bit alone
    * - ``test=errors``
      - Every error code once, each followed by recovery, then two bad packets back to back; random stalls on both streams, and each error record held at the output for 12 cycles
    * - ``test=onetile``
@@ -58,7 +58,9 @@ count, the kernel latency table and the depth of the trace queue, and holds
 the stream ports to the AXI4-Stream rules and the reset timing. The model
 writes, with each panel kernel, its number of columns whose sigma is zero,
 so the bench checks GEQRT and TSQRT latencies, and the one-tile time at the
-ports, for equality.
+ports, for equality. The bench also checks the dispatch priority of the
+specification (Dispatch): no kernel that was ready, with its tiles present,
+at the previous dispatch may rank above the one dispatched.
 
 Unit benches
 ------------
@@ -452,7 +454,15 @@ where a test can reach them:
   under this mutant (tau packet (0,0) carries tile 32's values), on a copy
   of the RTL made by ``tests/bad_inputs/stick_tau_address.py``, and
   sign-off's mutant check catches it (record bench-4). ``test=tall`` also
-  fails under it and stays the long run.
+  fails under it and stays the long run;
+- in the review draws of sign-off's mutant check with ``--seed 2``
+  (review-1), a stale top-tile count in the scoreboard's ranking (top 6),
+  a dispatch into a full output buffer (top 27) and two faults in the FMA's
+  count of the addend's trailing zeros (top 24, partition 11). The bench
+  now checks the dispatch priority, ``test=upper`` fills the trace queue,
+  and ``test=edge`` has a matrix whose FMAs round a tie on the addend's
+  sticky bit alone. Each new check fails on a copy of the RTL with the
+  mutation made by hand (record bench-5).
 
 Four survivors of the top's and the partition's default draws have no
 test that reaches them. Each was put to a proof on its unit, a miter of the
@@ -483,12 +493,40 @@ Each proof was seen to end in a counterexample on a bad input
 (``make bad-formal``). The equivalence checker was tried on mutant 106 in
 its sequential mode and gave no answer within 300 s.
 
+The review draws with other seeds (review-1, bench-5) left these survivors
+with no test. The reasons below come from a reading of the RTL that no tool
+has proved:
+
+- top 1 (seed 2): a constant bit of the FMA's leading-zero count at the node
+  over magnitude bits 1:0. It changes the count only when the magnitude is
+  zero, and such a sum always ends as an exact zero or a special value,
+  which does not use the count;
+- top 8 (seed 2): the input unit's flush test of element 3 of a beat never
+  true. Every stored element passes through an FMA or adder, which takes a
+  subnormal as a zero of the same sign, before it is drained, and the
+  slice's raw nonzero flag reads column 0 only;
+- top 97 (seed 2): a longer reflector-bank read window in update kernels.
+  They read the same reflector words again, only panel kernels write that
+  bank, and drains never overlap a kernel;
+- top 19 and 99 (seed 2) and partition 98 (seed 2): a slice's reset lost or
+  its control delay line reset to ones. The slice's valid registers copy the
+  top's control words, which the top clears first, and the pipelines empty
+  within 8 cycles into the row file, which every kernel loads again, or
+  into the tree, which needs a token. A reset is followed by at least 8
+  closed cycles and a whole tile packet;
+- partition 108 (seed 2): a store decoded without its valid flag. The
+  slice loads the operation code and its valid together, and the idle code
+  is 0;
+- top 4, 18, 24, 25, 29, 30, 96 and 106 (seed 3): the seed-3 draw at the
+  top caught 24 of 30 over all modules with the bench of bench-5, under
+  the 85% that sign-off asks for. No test reaches these eight yet, and
+  they stand open.
+
 Other gaps:
 
-- The bench does not check the dispatch priority, which the interface
-  leaves free.
-- The twelve runs took 27.4 s in all in the top's bench check and 25.8 s in
-  the partition's, made beside other jobs (record bench-4), against 40 s.
+- The twelve runs took 25.1 s to 32.7 s in all in the top's bench check,
+  depending on the load of the machine (record bench-5), 27.8 s in the
+  top's run of make-signoff-4 and 29.9 s in the partition's, against 40 s.
 - The review's run with the loop padded to 28 cycles does not exist. The
   slice reads a row file value 8 cycles after its update, so the loop can
   grow to 24 at most at the full update rate, and only with a new issue
