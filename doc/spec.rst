@@ -547,8 +547,8 @@ plan allows, and synthesis gives other figures:
      - row file 7,100, two FMAs 6,900, pair adder 1,000
    * - ``tqr_engine`` (own logic)
      - 20,000
-     - 46,700 (10,870 flops)
-     - eight feeders 13,400, tree with its FP units 12,000, stream ports and scoreboard 12,200, scalar unit 4,600
+     - 47,300 (10,870 flops)
+     - eight feeders 13,400, tree with its FP units 12,600, stream ports and scoreboard 12,200, scalar unit 4,600
 
 The partition is smaller than planned because the row file is 64 words of
 flops with plain read multiplexers, and the FMA maps to about 3,500 cells.
@@ -557,7 +557,9 @@ direction next to its bank, the tree carries seven adders and a multiplier
 with their pipeline registers, and each stream port buffers two 256-bit
 beats. The top is synthesized with timing margins on the tree's arithmetic,
 which placement needs. They add about 400 cells (0.9%) and 0.1% of cell
-area. None of it is padding, and none of it can go without losing a
+area. The top also leaves out the kit's full-adder cell, which was too slow
+for the tau multiply's first stage, so its adder trees take about 600 more
+cells of XOR and majority gates. None of it is padding, and none of it can go without losing a
 function or a register stage that the loop table or the port rules need. The
 sign-off size check allows 1.5 times the limits' ``cells`` (40,000 at the
 top, 56,000 in a partition).
