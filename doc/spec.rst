@@ -548,7 +548,7 @@ plan allows, and synthesis gives other figures:
    * - ``tqr_engine`` (own logic)
      - 20,000
      - 47,300 (10,870 flops)
-     - eight feeders 13,400, tree with its FP units 12,600, stream ports and scoreboard 12,200, scalar unit 4,600
+     - eight feeders 13,400, tree with its FP units 12,000, stream ports and scoreboard 12,200, scalar unit 4,600
 
 The partition is smaller than planned because the row file is 64 words of
 flops with plain read multiplexers, and the FMA maps to about 3,500 cells.
