@@ -559,7 +559,8 @@ beats. The top is synthesized with timing margins on the tree's arithmetic,
 which placement needs. They add about 400 cells (0.9%) and 0.1% of cell
 area. The top also leaves out the kit's full-adder cell, which was too slow
 for the tau multiply's first stage, so its adder trees take about 600 more
-cells of XOR and majority gates. None of it is padding, and none of it can go without losing a
+cells of XOR and majority gates (the unit counts above were taken before
+that change). None of it is padding, and none of it can go without losing a
 function or a register stage that the loop table or the port rules need. The
 sign-off size check allows 1.5 times the limits' ``cells`` (40,000 at the
 top, 56,000 in a partition).
