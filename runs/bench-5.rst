@@ -212,6 +212,20 @@ run at a time:
      - 98, 108
      - 223 s
 
+The seed-3 draw at the top still fails with the new bench (seed3_top, 922
+s): 24 of 30 over all modules and 18 of 20 in control logic. Its survivors
+were not worked on here:
+
+- 4, bit 2 of the status packet's step count stuck at 1 at the start of a
+  drain
+- 18, the second A1 store of the update schedule at the wrong step
+- 24 and 25, two more nodes of the FMA's trailing-zero count (pipeline 0 of
+  slices 2 and 4)
+- 29, the FMA's NaN test of operand a stuck at 0 (pipeline 0 of slice 3)
+- 30, bit 0 of the exponent in the zero test of the scale multiplier
+- 96 and 106 (control), the drain's tile row on the way to the status
+  packet, and the configuration's column count after a bad packet
+
 ``mutants.csv`` gives ``6,all,caught,test=reverse``,
 ``24,all,caught,test=edge`` and ``27,all,caught,test=upper`` at the top and
 ``11,all,caught,test=edge`` in the partition.
@@ -235,6 +249,9 @@ Not checked
 - The priority check assumes that the scan sees every tile that arrived
   before the previous dispatch. It holds in all twelve runs and in
   ``test=tall`` on the RTL, in Verilator and in the simulator.
+- The survivors of seed 3 have no new stimulus yet, and sign-off's own
+  seed-3 run on the bench of bench-4 had not finished when this record was
+  written.
 - Only sign-off's seed-2 and seed-3 draws and the default draw were run.
   The "sticky addends" matrix reaches two nodes of the trailing-zero count
   in two of the sixteen FMAs, so other draws can still leave FMA survivors.
