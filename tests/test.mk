@@ -1,11 +1,12 @@
 # TESTS
 # The test command of the project: the model's checks, the unit benches, the bench with coverage
 # and mutants, the bench's long run, both levels through placement with their early sign-off and
-# floorplan check, equivalence of the placed netlists and the four-state reset simulation.
+# floorplan check, equivalence of the placed netlists, the four-state reset simulation and the
+# proofs of the mutant survivors.
 
 .PHONY: test test-model test-units test-bench test-long equiv xprop
 
-test: test-model test-units test-bench test-long ci equiv xprop
+test: test-model test-units test-bench test-long ci equiv xprop formal
 
 test-model:
 	python3 model/test_model.py
@@ -16,9 +17,11 @@ test-units:
 	tests/unit/run_io_units.sh
 	tests/unit/run_engine_smoke.sh
 
-# Sign-off's function checks on the sources; a miss listed in tb/pending leaves the verdict open
+# Sign-off's function checks on the sources; a miss listed in tb/pending leaves the verdict open.
+# The goals are judged in the whole runs only, since the die-area goal needs a layout. Here the
+# bench itself fails on any loop or kernel latency other than the specification's.
 test-bench:
-	$(SIGNOFF_RUN) run signoff/tqr_engine.toml --only lock,design,bench,coverage,mutants,goals -j 4 --out build/signoff/test_engine
+	$(SIGNOFF_RUN) run signoff/tqr_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/test_engine
 	$(SIGNOFF_RUN) run signoff/tqr_slice.toml --only lock,design,bench -j 4 --out build/signoff/test_slice
 
 # Testbench runs too long for the sign-off bench's time budget
@@ -136,3 +139,28 @@ bad-floorplan: $(SLICE)/4_place.odb
 	@grep -qE "check FAIL +utilization" $(BAD)/floorplan/check.log \
 	    || (echo "bad input, floorplan check: utilization did not fail"; exit 1)
 	@echo "bad input, floorplan check, utilization: $$(grep -m1 -E 'check FAIL +utilization' $(BAD)/floorplan/check.log)"
+
+# FORMAL
+# Proofs on the units that mutants 106 and 100 of sign-off's mutant check change no output, and
+# that mutant 98 changes the partition's partial port only during a reset and the five cycles
+# after it. The miters m98_partition and m90_partition are not proofs and are run by hand.
+FORMAL_PROOFS := m106 m100_sequencer m100_slice m98_window
+.PHONY: formal bad-formal
+
+formal: $(addprefix formal-,$(FORMAL_PROOFS))
+
+formal-%:
+	tests/formal/run_proof.sh $*
+
+# Each miter on a copy that the bench tells from the design, with an environment that lets the
+# copy see an operation the design does not, or with a window one cycle too short, must end in
+# a counterexample.
+bad-formal:
+	$(EXPECT_FAILURE) "formal, delay line bit" "counterexample" $(BAD)/formal/m106_bad.log \
+	    tests/formal/run_proof.sh m106_bad
+	$(EXPECT_FAILURE) "formal, panel ALPHA column" "counterexample" $(BAD)/formal/m100_sequencer_bad.log \
+	    tests/formal/run_proof.sh m100_sequencer_bad
+	$(EXPECT_FAILURE) "formal, valid on a DOT" "counterexample" $(BAD)/formal/m100_slice_bad.log \
+	    tests/formal/run_proof.sh m100_slice_bad
+	$(EXPECT_FAILURE) "formal, partial window of 4" "counterexample" $(BAD)/formal/m98_window_bad.log \
+	    tests/formal/run_proof.sh m98_window_bad
