@@ -266,6 +266,30 @@ def edge():
     bottom[0][2] = 0x3FD2E31A
     bottom[2][2] = 0xAE000100
     case.matrix("sticky addends", 2, 1, {(0, 0): top, (1, 0): bottom}, flags=none)
+
+    # The same construction for pipeline 0 of slices 2 and 4, with v(0,0) = 0 so that
+    # w = A[0][c] in the TSQRT:
+    # - row 4 of column 3 computes fma(-v(4,0), A[0][3], X[4][3]) at shift 67, with 16 trailing
+    #   zeros in the addend, and only its lowest set bit lies below the window
+    # - row 8 of column 4 computes fma(-v(8,0), A[0][4], X[8][4]) at shift 65, with 15 trailing
+    #   zeros, so that the sum is an exact tie and must round to even
+    # The values of A[0][3] and A[0][4] solve the tie for the v(4,0) and v(8,0) that column 0
+    # gives, and must change with it.
+    # Column 14 of tile (0,0) gives its GEQRT a tau of exactly 2, from alpha = 1 and
+    # sigma = 2^-60. The scale multiplier then sees tau * S with S = +0 in column 15, where a
+    # zero taken for 2^-127 would still give 2^-126 and reach R(14,15).
+    top = [[0] * SIZE for _ in range(SIZE)]
+    bottom = [[0] * SIZE for _ in range(SIZE)]
+    bottom[4][0] = fp32.from_float(1.3173)
+    bottom[8][0] = fp32.from_float(-1.7721)
+    top[0][3] = 0x3FACD940
+    bottom[4][3] = 0xAB010000
+    top[0][4] = 0x3FAD6EE5
+    bottom[8][4] = 0x2C008000
+    top[14][14] = fp32.from_float(1.0)
+    top[15][14] = fp32.from_float(2.0 ** -30)
+    case.matrix("sticky addends in slices 2 and 4, tau 2", 2, 1, {(0, 0): top, (1, 0): bottom},
+                flags=none)
     return case
 
 
