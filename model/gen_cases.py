@@ -273,8 +273,8 @@ def edge():
     #   zeros in the addend, and only its lowest set bit lies below the window
     # - row 8 of column 4 computes fma(-v(8,0), A[0][4], X[8][4]) at shift 65, with 15 trailing
     #   zeros, so that the sum is an exact tie and must round to even
-    # The values of A[0][3] and A[0][4] solve the tie for the v(4,0) and v(8,0) that column 0
-    # gives, and must change with it.
+    # A[0][3], A[0][4] and the two addends come from model/find_sticky_ties.py for the v(4,0)
+    # and v(8,0) that column 0 gives, and must change with it.
     # Column 14 of tile (0,0) gives its GEQRT a tau of exactly 2, from alpha = 1 and
     # sigma = 2^-60. The scale multiplier then sees tau * S with S = +0 in column 15, where a
     # zero taken for 2^-127 would still give 2^-126 and reach R(14,15).
