@@ -351,3 +351,12 @@ grid.
      -
      -
      -
+   * - bench-6
+     - top
+     - RTL bench: FMA sticky ties in slices 2 and 4 and a tau of 2 in ``test=edge``
+     -
+     -
+     -
+     -
+     -
+     -
