@@ -224,6 +224,11 @@ run at a time:
      - 18 of 20
      - 1, 8, 19, 97, 99 (as in bench-5)
      - 976 s
+   * - ``tqr_slice``, seed 2 (seed2_slice_2)
+     - 30 of 30
+     - 18 of 20
+     - 98, 108 (as in bench-5)
+     - 296 s
 
 ``mutants.csv`` gives ``24,all,caught,test=edge``,
 ``25,all,caught,test=edge`` and ``30,all,caught,test=edge``.
@@ -248,7 +253,7 @@ Not checked
 - The readings of mutants 4, 18, 29, 96 and 106 were not put to a proof.
   The scratch case for 29 covers the NaN positions named there and no
   others.
-- Only the top was run again. The partition's draws were not, although
-  they run the same cases.
+- In the partition only the seed-2 draw was run again. Its bench check
+  gave 27.3 s (seed2_slice_2).
 - The new matrix reaches two more nodes of the trailing-zero count, so
   FMA survivors remain possible under other draws.

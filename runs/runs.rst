@@ -352,7 +352,7 @@ grid.
      -
      -
    * - bench-6
-     - top
+     - both
      - RTL bench: FMA sticky ties in slices 2 and 4 and a tau of 2 in ``test=edge``
      -
      -
