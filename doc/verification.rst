@@ -40,7 +40,7 @@ Testbench runs
    * - ``test=upper``
      - A 33x1 matrix, trace on. Tile 32 is the first reflector tile in the upper half of the tile and reflector banks (address bit 7). Tiles 0 and 32 are random and the rest are zero, so its TSQRTs are short (37,600 cycles). The output is held until cycle 6,400, so the trace queue fills and a dispatch waits
    * - ``test=edge``
-     - Zero column, zero diagonal, zero tiles, 1e-20 scaling, infinities, NaN, elements beyond the range, with their status flags (R5, S4); a pair sum that rounds into the next binade, an infinity against a finite sum one binade below it, a tile whose columns cancel down to ties in the FMAs' rounding, and a 2x1 matrix whose FMAs (row 0 of slice 0, row 2 of slice 1) round a tie on the addend's sticky bit alone
+     - Zero column, zero diagonal, zero tiles, 1e-20 scaling, infinities, NaN, elements beyond the range, with their status flags (R5, S4); a pair sum that rounds into the next binade, an infinity against a finite sum one binade below it, a tile whose columns cancel down to ties in the FMAs' rounding, and two 2x1 matrices whose TSQRT updates round a tie that only the addend's bits below the FMA's window decide (rows 0, 2, 4 and 8), the second with a GEQRT tau of exactly 2 over a zero column
    * - ``test=errors``
      - Every error code once, each followed by recovery, then two bad packets back to back; random stalls on both streams, and each error record held at the output for 12 cycles
    * - ``test=onetile``
@@ -462,7 +462,9 @@ where a test can reach them:
   now checks the dispatch priority, ``test=upper`` fills the trace queue,
   and ``test=edge`` has a matrix whose FMAs round a tie on the addend's
   sticky bit alone. Each new check fails on a copy of the RTL with the
-  mutation made by hand (record bench-5).
+  mutation made by hand (record bench-5). The seed-3 draw's FMA and scale
+  multiplier survivors (top 24, 25 and 30) are killed the same way by a
+  second such matrix (record bench-6).
 
 Four survivors of the top's and the partition's default draws have no
 test that reaches them. Each was put to a proof on its unit, a miter of the
@@ -517,16 +519,24 @@ has proved:
 - partition 108 (seed 2): a store decoded without its valid flag. The
   slice loads the operation code and its valid together, and the idle code
   is 0;
-- top 4, 18, 24, 25, 29, 30, 96 and 106 (seed 3): the seed-3 draw at the
-  top caught 24 of 30 over all modules with the bench of bench-5, under
-  the 85% that sign-off asks for. No test reaches these eight yet, and
-  they stand open.
+- top 4, 18, 29, 96 and 106 (seed 3): the drain's tau-packet count with
+  bit 2 stuck at 1 (4), which only bounds j where j <= i already does; two
+  update-schedule stores swapped while their data is final (18); the NaN
+  test of an FMA's operand a (29), whose NaN always reaches the result
+  through sigma, tau or alpha_sq as well; the drain's tile row cleared on
+  the way to the status beat (96), which the next drain clears again
+  before it is read; and the column count loaded from a bad configuration
+  (106), which the next valid configuration replaces before any tile is
+  checked against it. The other three survivors of that draw (24, 25 and
+  30) are killed by a second sticky-tie matrix in ``test=edge``, so the
+  draw now catches 27 of 30 (record bench-6).
 
 Other gaps:
 
 - The twelve runs took 25.1 s to 32.7 s in all in the top's bench check,
-  depending on the load of the machine (record bench-5), 27.8 s in the
-  top's run of make-signoff-4 and 29.9 s in the partition's, against 40 s.
+  depending on the load of the machine (records bench-5 and bench-6), 27.8 s
+  in the top's run of make-signoff-4 and 29.9 s in the partition's, against
+  40 s. At the highest load seen the margin is 7 s.
 - The review's run with the loop padded to 28 cycles does not exist. The
   slice reads a row file value 8 cycles after its update, so the loop can
   grow to 24 at most at the full update rate, and only with a new issue

@@ -81,8 +81,8 @@ bad-inputs: bad-bench bad-scan bad-flat bad-clock bad-floorplan bad-handoff
 # found, on the port timing of test=onetile and on the trace records of test=tall, an RTL copy
 # that dispatches while the trace queue is full, one whose reflector bank loses address bit 7,
 # one whose scoreboard orders the updates of a tile by tile state alone, one that ranks kernels by a
-# stale top-tile count, one that dispatches into a full output buffer, and FMAs that miscount the
-# addend's trailing zeros
+# stale top-tile count, one that dispatches into a full output buffer, FMAs that miscount the
+# addend's trailing zeros, and a scale multiplier whose zero test reads exponent 1
 bad-bench:
 	rm -rf $(BAD)/bench && mkdir -p $(BAD)/bench/cases
 	cp -r tests/cases/onetile tests/cases/tall $(BAD)/bench/cases/
@@ -113,6 +113,15 @@ bad-bench:
 	python3 tests/bad_inputs/miscount_addend_zeros.py rtl $(BAD)/bench/rtl_zeros_swap swap
 	$(EXPECT_FAILURE) "bench, addend zeros in slice 0" "matrix 16, result tile [(]0,0[)], beat 1 differs" $(BAD)/bench/zeros_swap.log \
 	    env RTL_DIR=$(BAD)/bench/rtl_zeros_swap BENCH_DIR=$(BAD)/bench/out_zeros_swap tests/bench/run_bench.sh edge
+	python3 tests/bad_inputs/miscount_addend_zeros.py rtl $(BAD)/bench/rtl_high high
+	$(EXPECT_FAILURE) "bench, trailing zeros of slice 2" "matrix 17, result tile [(][01],0[)], beat [0-9]+ differs" $(BAD)/bench/high.log \
+	    env RTL_DIR=$(BAD)/bench/rtl_high BENCH_DIR=$(BAD)/bench/out_high tests/bench/run_bench.sh edge
+	python3 tests/bad_inputs/miscount_addend_zeros.py rtl $(BAD)/bench/rtl_low low
+	$(EXPECT_FAILURE) "bench, trailing zeros of slice 4" "matrix 17, result tile [(][01],0[)], beat [0-9]+ differs" $(BAD)/bench/low.log \
+	    env RTL_DIR=$(BAD)/bench/rtl_low BENCH_DIR=$(BAD)/bench/out_low tests/bench/run_bench.sh edge
+	python3 tests/bad_inputs/zero_scale_exponent.py rtl $(BAD)/bench/rtl_scale
+	$(EXPECT_FAILURE) "bench, zero test of the scale multiplier" "matrix 17, result tile [(]0,0[)], beat [0-9]+ differs" $(BAD)/bench/scale.log \
+	    env RTL_DIR=$(BAD)/bench/rtl_scale BENCH_DIR=$(BAD)/bench/out_scale tests/bench/run_bench.sh edge
 
 # A partition netlist whose first scan flop has its clock pin tied low
 bad-scan: $(SLICE)/8_final.v
