@@ -158,7 +158,11 @@ read (record bench-5). The bench now kills top 6, 27 and 24 and partition
 11 of seed 2, so that the top's seed-2 draw catches 27 of 30 and the
 partition's 30 of 30, and the default draw still 30 of 30. The others of
 seed 2 have no test, for the reasons that *Yser-TQR verification* gives
-under Known gaps. The seed-3 survivors are the subject of bench-6.
+under Known gaps. A second sticky-tie matrix in ``test=edge`` kills top 24,
+25 and 30 of seed 3, so that the top's seed-3 draw catches 27 of 30 with
+the bench of bench-6, and the default and seed-2 draws keep 30 and 27 of 30
+(record bench-6). The other five of seed 3 have no test, for the reasons
+given under Known gaps as well.
 
 Lines from the reports::
 
