@@ -13,7 +13,8 @@ signoff-slice-7, signoff-top-8 and own-checks-4 from another, recorded as
 make-signoff-2, and signoff-slice-8, signoff-top-9 and own-checks-5 from a
 third, recorded as make-signoff-3. The rows signoff-slice-9, signoff-top-10
 and own-checks-6 come from make-signoff-4, the closing run on the legal top
-grid.
+grid, and signoff-slice-10, signoff-top-11 and own-checks-7 from
+release-1.0.
 
 .. list-table::
    :header-rows: 1
@@ -357,6 +358,42 @@ grid.
      -
      -
      -
+     -
+     -
+     -
+   * - review-1
+     - both
+     - sign-off's drc and mutants drawn again (seed 2 at both levels, seed 3 at the top) on make-signoff-4's layouts
+     -
+     -
+     -
+     -
+     - 0 judged markers in 36 and 2 x 225 more windows
+     -
+   * - signoff-slice-10
+     - ``tqr_slice``
+     - release-1.0 from a clean checkout, SIGNOFF PASS with the release bars
+     - +37.4
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 3,479.2
+   * - signoff-top-11
+     - ``tqr_engine``
+     - release-1.0 from a clean checkout, SIGNOFF PASS with the release bars, hand-off folders
+     - +44.6
+     - 0
+     - +12.6
+     - 0 after detailed route
+     - 0 judged markers in 225 of 1,122 windows
+     - 10,895.7 (own cells)
+   * - own-checks-7
+     - both
+     - release-1.0: scan flush, flat timing, clock report, four-state reset, floorplan check
+     - +31.7 (flat)
+     - 0 (flat)
+     - +12.6 (flat, FF)
      -
      -
      -
