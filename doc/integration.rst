@@ -8,9 +8,9 @@ places 32 copies in a column of strips, each between the NoC router row
 the chip, and the partition for timing through the hierarchy or a rebuild of
 the top.
 
-The figures below come from make-signoff-4 (signoff-slice-9 and
-signoff-top-10, commit 9de1ace) and from the hand-off folders that
-make-signoff-4 wrote from that build.
+The figures below come from release-1.0 (signoff-slice-10 and
+signoff-top-11, commit fad6628) and from the hand-off folders that
+release-1.0 wrote from that build.
 
 Hand-off folders
 ----------------
@@ -109,7 +109,7 @@ partition's folder. ``make handoff`` fails on any of these:
 The timer of the reports reads setup up to 5 ps below sign-off's timer (at
 SS, and at TT for the top) and hold within 0.6 ps. The manifest gives both.
 
-.. list-table:: Worst slack in the functional mode (make-signoff-4)
+.. list-table:: Worst slack in the functional mode (release-1.0)
    :header-rows: 1
 
    * - Level
@@ -356,8 +356,8 @@ scan shift. The timing views carry the clock latency as minimum and maximum
 clock tree path tables on ``clk``. The port delays of the constraints count
 from the mean arrival at the registers, and sign-off holds every port
 register within 5% of the period (55.6 ps) of that mean at each corner. In
-signoff-top-10 the farthest of the top's 800 port registers lay 32.3 ps from
-it at SS, and in signoff-slice-9 the farthest of the partition's 609 lay
+signoff-top-11 the farthest of the top's 800 port registers lay 32.3 ps from
+it at SS, and in signoff-slice-10 the farthest of the partition's 609 lay
 15.1 ps from it.
 
 .. list-table:: Clock latency (rising clock, 20 ps slew at ``clk``)
@@ -426,19 +426,19 @@ assumptions:
      - Of it, SRAMs and partitions (mW)
      - Drop, VDD
      - Drop, VSS
-   * - ``tqr_engine`` (signoff-top-10)
+   * - ``tqr_engine`` (signoff-top-11)
      - 103.6
      - 88.4
      - 1.28% (8.98 mV)
      - 1.19% (8.36 mV)
-   * - ``tqr_slice`` (signoff-slice-9)
+   * - ``tqr_slice`` (signoff-slice-10)
      - 2.80
      - 0
      - 0.22% (1.57 mV)
      - 0.21% (1.50 mV)
 
 Leakage needs no activity, so it is taken from the hand-off timing sessions
-(make-signoff-4). The partitions' timing views carry no power, so the engine's
+(release-1.0). The partitions' timing views carry no power, so the engine's
 figure adds eight partitions to the top's.
 
 .. list-table:: Leakage
@@ -480,7 +480,7 @@ and chains 16 to 23 through the top's own flops. Hold ``scan_en`` at 1 to
 shift at up to 100 MHz and at 0 in functional operation. The clock gates take
 their test enable from ``scan_en``, so every flop shifts.
 
-.. list-table:: Chains (make-signoff-4)
+.. list-table:: Chains (release-1.0)
    :header-rows: 1
 
    * - Chains
