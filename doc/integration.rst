@@ -57,7 +57,7 @@ Constraints
 -----------
 
 The working constraints in ``constraints/`` count the port delays from the
-mean clock arrival at the layout's registers, through a helper of the
+mean clock arrival at the layout's registers, through a Tcl function of the
 sign-off tool that picks the register nearest that mean as reference pin.
 The hand-off constraints are generated from them on the folder's netlist and
 parasitics, with the arrival at that register added in as a number.
