@@ -56,6 +56,39 @@ if {$level eq "partition"} {
 }
 pdngen
 
+if {$level eq "top"} {
+    # M9 SOUTH ENDS
+    # The grid runs the M9 straps down to the outer edge of the bottom row's rail, 0.009 um below
+    # the outline. They are cut back to the south edge, where the next engine's straps of the same
+    # net end too, so that the abstract's supply pins stay inside the outline.
+    set block [ord::get_db_block]
+    set south [[$block getDieArea] yMin]
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M9" || [$box yMin] >= $south} continue
+                odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $south [$box xMax] [$box yMax] STRIPE
+                odb::dbSBox_destroy $box
+            }
+        }
+
+        # A pin's boxes cannot be resized, so each pin is made again with its boxes cut back
+        set bterm [$block findBTerm $net_name]
+        foreach bpin [$bterm getBPins] {
+            set shapes {}
+            foreach box [$bpin getBoxes] {
+                lappend shapes [list [$box getTechLayer] [$box xMin] [expr {max([$box yMin], $south)}] \
+                    [$box xMax] [$box yMax]]
+            }
+            set status [$bpin getPlacementStatus]
+            odb::dbBPin_destroy $bpin
+            set pin [odb::dbBPin_create $bterm]
+            foreach shape $shapes { odb::dbBox_create $pin {*}$shape }
+            $pin setPlacementStatus $status
+        }
+    }
+}
+
 # GRID CHECK
 foreach net {VDD VSS} { check_power_grid -net $net }
 
