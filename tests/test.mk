@@ -36,18 +36,35 @@ xprop:
 
 # OWN CHECKS OF THE ROUTED LEVELS
 # Run by make signoff after the command, on the same layouts
-.PHONY: own-checks scan-flush flat-timing clock-report xprop-final check-final
+.PHONY: own-checks scan-flush flat-timing clock-report xprop-final check-final seam
 
-own-checks: scan-flush flat-timing clock-report xprop-final check-final
+own-checks: scan-flush flat-timing clock-report xprop-final check-final seam
 
 xprop-final: $(SLICE)/8_final.v $(TOP)/8_final.v
 	$(XPROP_RUN) final
 
-# The routed levels held to the floorplan, utilization, SLVT and scan targets
-check-final: $(SLICE)/8_final.odb $(TOP)/8_final.odb
+# The routed levels held to the floorplan, utilization, SLVT and scan targets, and their layouts
+# to the shapes that each edge allows
+check-final: $(SLICE)/8_final.odb $(TOP)/8_final.odb $(SLICE)/8_final.gds $(TOP)/8_final.gds
 	$(call run,tqr_slice,check_final,STAGE=8_final $(CHECK_RUN) flow/check_floorplan.tcl)
 	$(call run,tqr_engine,check_final,STAGE=8_final $(CHECK_RUN) flow/check_floorplan.tcl)
-	@grep -h "^check" $(SLICE)/logs/check_final.log $(TOP)/logs/check_final.log
+	$(call run,tqr_slice,check_edges,python3 flow/edges.py check $(SLICE)/8_final.gds tqr_slice)
+	$(call run,tqr_engine,check_edges,python3 flow/edges.py check $(TOP)/8_final.gds tqr_engine)
+	@grep -h "^check" $(SLICE)/logs/check_final.log $(TOP)/logs/check_final.log \
+	    $(SLICE)/logs/check_edges.log $(TOP)/logs/check_edges.log
+
+# The seam to the next engine, set in MX below the top: the kit's DRC deck on a band along the
+# south edge of the pair and of the engine alone, and the nets that meet there
+ASAP7_DIR ?= $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)
+TOP_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(ASAP7_DIR)/lef/fakeram7_256x256.lef $(ASAP7_DIR)/lef/fakeram_256x128.lef $(SLICE)/abstract/tqr_slice.lef
+SEAM = python3 flow/seam.py $(TOP)/8_final.gds tqr_engine --def $(TOP)/8_final.def --lefs "$(TOP_LEFS)" \
+    --lyt $(ASAP7_DIR)/KLayout/asap7.lyt --deck $(ASAP7_DIR)/drc/asap7.lydrc
+
+seam: $(TOP)/8_final.gds $(TOP)/8_final.def
+	$(call run,tqr_engine,seam,$(SEAM) --out $(BUILD)/seam)
+	@grep -h -E "^(seam|nets)" $(TOP)/logs/seam.log
 
 scan-flush: $(SLICE)/8_final.v $(TOP)/8_final.v
 	tests/scan/run_scan_flush.sh slice final
@@ -73,9 +90,9 @@ clock-report: $(SLICE)/8_final.spef $(TOP)/8_final.spef
 # must fail there with its own message.
 BAD := $(BUILD)/bad_inputs
 EXPECT_FAILURE := tests/bad_inputs/expect_failure.sh
-.PHONY: bad-inputs bad-bench bad-scan bad-flat bad-clock bad-floorplan
+.PHONY: bad-inputs bad-bench bad-scan bad-flat bad-clock bad-floorplan bad-edges bad-seam
 
-bad-inputs: bad-bench bad-scan bad-flat bad-clock bad-floorplan bad-handoff
+bad-inputs: bad-bench bad-scan bad-flat bad-clock bad-floorplan bad-edges bad-seam bad-handoff
 
 # Kernel lists whose first panel kernel has one zero-sigma column more or less than the model
 # found, on the port timing of test=onetile and on the trace records of test=tall, an RTL copy
@@ -162,6 +179,29 @@ bad-floorplan: $(SLICE)/4_place.odb
 	@grep -qE "check FAIL +utilization" $(BAD)/floorplan/check.log \
 	    || (echo "bad input, floorplan check: utilization did not fail"; exit 1)
 	@echo "bad input, floorplan check, utilization: $$(grep -m1 -E 'check FAIL +utilization' $(BAD)/floorplan/check.log)"
+
+# The top's layout with an M5 box 0.5 um beyond its north edge, one on M7 0.1 um beyond its south
+# edge, and the partition's with an M2 box 0.05 um beyond its west edge
+bad-edges: $(SLICE)/8_final.gds $(TOP)/8_final.gds
+	rm -rf $(BAD)/edges && mkdir -p $(BAD)/edges
+	python3 tests/bad_inputs/break_edges.py $(TOP)/8_final.gds $(BAD)/edges/north.gds tqr_engine 50/0 300 160 301 161.012
+	$(EXPECT_FAILURE) "edge check, north edge" "check FAIL +edge_north .*M5" $(BAD)/edges/north.log \
+	    python3 flow/edges.py check $(BAD)/edges/north.gds tqr_engine
+	python3 tests/bad_inputs/break_edges.py $(TOP)/8_final.gds $(BAD)/edges/south.gds tqr_engine 70/0 300 -0.1 300.1 1
+	$(EXPECT_FAILURE) "edge check, south edge" "check FAIL +edge_south .*M7" $(BAD)/edges/south.log \
+	    python3 flow/edges.py check $(BAD)/edges/south.gds tqr_engine
+	python3 tests/bad_inputs/break_edges.py $(SLICE)/8_final.gds $(BAD)/edges/west.gds tqr_slice 20/0 -0.05 10 1 10.018
+	$(EXPECT_FAILURE) "edge check, partition's west edge" "check FAIL +edge_west .*M2" $(BAD)/edges/west.log \
+	    python3 flow/edges.py check $(BAD)/edges/west.gds tqr_slice
+
+# The neighbour set in R0 below the engine, and in MX shifted by 2.6 um, the distance from a VDD
+# strap on M9 to the next VSS strap
+bad-seam: $(TOP)/8_final.gds $(TOP)/8_final.def
+	rm -rf $(BAD)/seam && mkdir -p $(BAD)/seam
+	$(EXPECT_FAILURE) "seam, neighbour in R0" "seam FAIL.* [1-9][0-9]* net faults" $(BAD)/seam/r0.log \
+	    $(SEAM) --out $(BAD)/seam/r0 --neighbour R0
+	$(EXPECT_FAILURE) "seam, neighbour shifted" "short M9 VDD to the neighbour's VSS" $(BAD)/seam/shift.log \
+	    $(SEAM) --out $(BAD)/seam/shift --shift 2.6
 
 # FORMAL
 # Proofs on the units that mutants 106 and 100 of sign-off's mutant check change no output, and
