@@ -8,9 +8,9 @@ places 32 copies in a column of strips, each between the NoC router row
 the chip, and the partition for timing through the hierarchy or a rebuild of
 the top.
 
-The figures below come from release-1.0 (signoff-slice-10 and
-signoff-top-11, commit fad6628) and from the hand-off folders that
-release-1.0 wrote from that build.
+The figures below come from release-1.1 (signoff-slice-11,
+signoff-top-12 and own-checks-8, commit 547c727) and from the hand-off
+folders that release-1.1 wrote from that build.
 
 Hand-off folders
 ----------------
@@ -109,7 +109,7 @@ partition's folder. ``make handoff`` fails on any of these:
 The timer of the reports reads setup up to 5 ps below sign-off's timer (at
 SS, and at TT for the top) and hold within 0.6 ps. The manifest gives both.
 
-.. list-table:: Worst slack in the functional mode (release-1.0)
+.. list-table:: Worst slack in the functional mode (release-1.1)
    :header-rows: 1
 
    * - Level
@@ -134,17 +134,179 @@ Outline and abutment
 The top is 656.640 x 160.512 um and the partition 140.928 x 40.128 um.
 
 - Every signal pin of the top lies on the north edge, on M7. The south,
-  west and east edges have no signal pins, so the next engine abuts the
-  south edge.
+  west and east edges have no signal pins.
 - M8 and M9 carry only the supply mesh. M9 has vertical straps over the
-  full height and M8 horizontal straps whose pins lie at the west and east
+  full height and M8 horizontal straps whose pins end on the west and east
   edges. The abstract blocks M1 to M9 over the whole die, so no chip wire
   crosses the engine.
-- Shapes on M1 to M5 and M9 reach up to 0.023 um below the south edge (the
-  bottom row's VSS rail by 0.009 um), so the GDS extent starts at
-  y = -0.023 um. We have not run DRC on two abutted engines.
 - Every signal pin of the partition lies on its east edge, on M4 and M6, and
   its supply pins are M7 straps. It carries no signal above M6.
+
+The column
+~~~~~~~~~~
+
+Each engine's stream pins face its own router row, to its north. The engine
+below therefore stands mirrored about the shared edge (MX), and the seam
+joins two south edges. The two bottom rows then meet as two rows of the
+core meet: on one VSS rail, with the next row's cells mirrored. We designed
+and checked the seam for this orientation only. An engine in R0 below
+another would put its top row under our bottom row with no shared rail,
+and the seam check fails on it.
+
+Edges
+~~~~~
+
+No shape of either level reaches beyond the north, west or east edge, and
+no shape of the partition beyond any of its edges. Inside the engine the
+partitions keep 0.54 um between their rows and their outline, so the slabs
+of slices 3 and 7 leave the south edge to the top's shapes.
+
+Three classes of the top's shapes cross the south edge, between the
+partitions (x 142.938 to 513.702 um). Each meets the neighbour's mirror
+image of itself, on the same net.
+
+.. list-table:: Shapes beyond the south edge (edge check, own-checks-8)
+   :header-rows: 1
+
+   * - Class
+     - Layers
+     - Net
+     - Beyond the edge
+     - Drawn by
+   * - Bottom row cells
+     - GATE, GCUT, LIG, V0, M1
+     - VSS on M1
+     - up to 0.022 um (GCUT)
+     - The kit's cells in the bottom row, whose layouts reach across the row edge for the abutted row
+   * - VSS rail
+     - M1, V1, M2
+     - VSS
+     - 0.009 um
+     - Follow-pin rails of the top's grid (``flow/pdn.tcl``)
+   * - VSS strap stacks
+     - V2 to V4, M3 to M5
+     - VSS
+     - up to 0.023 um (M5)
+     - The grid's M2 to M5 stacks on the rail under the 69 VSS straps on M5, and the ends of those straps (``flow/pdn.tcl``)
+
+Across the seam:
+
+- The VSS rail on M1 and M2 is shared. Both engines draw the same rail,
+  0.018 um wide, centred on the edge.
+- Each VSS strap on M5 continues into the neighbour's strap at the same x,
+  and the two engines' via stacks on the shared rail coincide. The VDD straps on M5 end
+  0.247 um inside the outline, 0.494 um from the neighbour's.
+- The M9 straps end on the south edge and meet the neighbour's straps of
+  the same net end to end, since MX keeps every strap's x. The grid runs
+  them 0.009 um past the rail's outer edge, and ``flow/pdn.tcl`` cuts them
+  back to the edge, so the abstract's supply pins lie inside the outline.
+- The M8 straps do not reach the south edge. The lowest begins 1.2 um
+  above it.
+
+``make check-final`` holds both levels' GDS to these classes
+(``flow/edges.toml``): any shape beyond the north, west or east edge, or
+beyond the south edge outside a class, its layers or its extent, fails.
+
+Seam check
+~~~~~~~~~~
+
+``make seam`` places two engines' GDS as the chip does, one in R0 and the
+neighbour in MX below it, and runs the platform's KLayout DRC deck on a band
+along the seam, 3 um on each side of the edge, in 66 windows of 10 um
+across the full width. Each window is read flat, with a 1 um border, and
+only markers centred in the window count. The same windows of the engine
+alone, facing empty space, are run as well. Every marker of the pair that
+neither the engine alone nor its mirror image has is a seam violation.
+
+The same run traces the nets that meet at the seam from the DEF. A VDD and
+a VSS shape of the two engines that touch fail it, and so does a shape
+beyond the south edge that meets no shape of the same net in the
+neighbour. ``make bad-seam`` shows it failing on the neighbour set in R0 and
+on the neighbour shifted by 2.6 um, which puts VSS M9 straps on VDD.
+
+.. list-table:: The seam check of release-1.1 (own-checks-8, 670 s)
+   :header-rows: 1
+
+   * - Rule
+     - Engine alone
+     - Pair
+     - Seam
+   * - ``ACTIVE.LUP.1``
+     - 70
+     - 70
+     - not judged
+   * - ``LIG.LISD.S.7``
+     - 24
+     - 48
+     - 0
+   * - ``LIG.S.4-5``
+     - 628
+     - 1,256
+     - 0
+   * - ``M1.S.2``
+     - 633
+     - 1,266
+     - 0
+   * - ``M4.S.3``, ``M4.S.4``
+     - 6, 6
+     - 12, 12
+     - 0
+   * - ``M4.S.5``
+     - 98
+     - 196
+     - 0
+   * - ``M5.S.5``
+     - 8
+     - 16
+     - 0
+   * - ``V0.S.1``
+     - 6
+     - 12
+     - 0
+   * - ``V2.M3.AUX.2``
+     - 1,348
+     - 2,627
+     - 0
+   * - ``V4.M5.AUX.2``
+     - 3,256
+     - 6,414
+     - 0
+   * - ``V5.M6.AUX.2``
+     - 1,380
+     - 2,760
+     - 0
+   * - ``V6.M7.AUX.2``
+     - 1,456
+     - 2,912
+     - 0
+   * - ``V7.M8.AUX.2``
+     - 3,960
+     - 7,920
+     - 0
+
+Every rule in the table is one that stock blocks break and sign-off's
+``drc`` does not judge. The nets trace found no short and no shape beyond
+the south edge without the neighbour's shape of its net.
+
+What was not checked:
+
+- The router row's side of the north edge, and whatever stands west and
+  east of the engine. Our shapes stay inside those edges, and the M7 signal
+  pins and M8 supply pins touch them.
+- ``ACTIVE.LUP.1`` at the seam. It looks up to 30 um for a tap, well past a
+  window's border, so it marks most windows of the engine alone and of the
+  pair alike. It is counted and not judged. The neighbour adds only taps
+  and mirror images of our devices, so it cannot take a tap away.
+- An LVS of the pair. The net trace above covers the supply shapes at the
+  seam.
+
+Sign-off's ``drc`` judges the partition edges inside the engine on the top,
+as for any other place in it. Its output says how many
+10 um windows it judged (225 of the top's 1,122), but neither its report
+nor the layout file that it leaves for each window, which spans the whole
+die, gives a window's place. We therefore cannot count how many windows of
+release-1.0, review-1 or release-1.1 touch a partition's edge, and the
+folders of the first two are no longer on the build machine.
 
 Pins
 ~~~~
@@ -356,8 +518,8 @@ scan shift. The timing views carry the clock latency as minimum and maximum
 clock tree path tables on ``clk``. The port delays of the constraints count
 from the mean arrival at the registers, and sign-off holds every port
 register within 5% of the period (55.6 ps) of that mean at each corner. In
-signoff-top-11 the farthest of the top's 800 port registers lay 32.3 ps from
-it at SS, and in signoff-slice-10 the farthest of the partition's 609 lay
+signoff-top-12 the farthest of the top's 800 port registers lay 32.3 ps from
+it at SS, and in signoff-slice-11 the farthest of the partition's 609 lay
 15.1 ps from it.
 
 .. list-table:: Clock latency (rising clock, 20 ps slew at ``clk``)
@@ -426,19 +588,19 @@ assumptions:
      - Of it, SRAMs and partitions (mW)
      - Drop, VDD
      - Drop, VSS
-   * - ``tqr_engine`` (signoff-top-11)
+   * - ``tqr_engine`` (signoff-top-12)
      - 103.6
      - 88.4
-     - 1.28% (8.98 mV)
-     - 1.19% (8.36 mV)
-   * - ``tqr_slice`` (signoff-slice-10)
+     - 1.28% (8.99 mV)
+     - 1.19% (8.32 mV)
+   * - ``tqr_slice`` (signoff-slice-11)
      - 2.80
      - 0
      - 0.22% (1.57 mV)
      - 0.21% (1.50 mV)
 
 Leakage needs no activity, so it is taken from the hand-off timing sessions
-(release-1.0). The partitions' timing views carry no power, so the engine's
+(release-1.1). The partitions' timing views carry no power, so the engine's
 figure adds eight partitions to the top's.
 
 .. list-table:: Leakage
@@ -480,7 +642,7 @@ and chains 16 to 23 through the top's own flops. Hold ``scan_en`` at 1 to
 shift at up to 100 MHz and at 0 in functional operation. The clock gates take
 their test enable from ``scan_en``, so every flop shifts.
 
-.. list-table:: Chains (release-1.0)
+.. list-table:: Chains (release-1.1)
    :header-rows: 1
 
    * - Chains

@@ -592,6 +592,11 @@ holds the nine SRAMs in one row.
 - The banks sit at y = 38.9 to 122.9 um. Banks 1, 0 (west) and 6, 7 (east)
   face their outer channels with their pins, so only the buses of slices 2
   and 5 cross macros, on M6.
+- Edges. The next engine stands mirrored (MX) below the south edge, so the
+  two bottom rows share one VSS rail as two rows of the core do, and the
+  M5 VSS straps and M9 straps of both meet at the same x. No shape reaches
+  beyond the north, west or east edge. What crosses the south edge is
+  listed in the *Yser-TQR integration notes*, Outline and abutment.
 
 Partition budgets
 -----------------

@@ -101,6 +101,11 @@ Other checks
 - The floorplan check holds the placed design to its outline, utilization,
   SLVT share, keep-outs, taps, pin sides, layers and order, macro order and
   orientation, scan chains and routing layers.
+- The edge check holds each routed level's GDS to the shapes that its
+  edges allow, and the seam check runs the kit's DRC deck along the seam
+  between two engines, one mirrored below the other, against the engine
+  alone, and traces the supply nets that meet there. ``make bad-edges`` and
+  ``make bad-seam`` show both failing (record seam-1).
 
 Requirement trace
 -----------------
@@ -303,6 +308,17 @@ its report. Interface sections are marked as such.
    * - Only the buses of slices 2 and 5 cross macros, on M6
      - Floorplan
      - *Open.* Not checked.
+   * - Edges: nothing beyond the north, west and east edges or the
+       partition's, and only the stated classes beyond the top's south edge
+     - Floorplan
+     - Edge check of the routed levels' GDS (``make check-final``, seen to
+       fail in ``make bad-edges``, record seam-1).
+   * - Seam to the next engine in MX
+     - Floorplan
+     - *Partly.* Seam check (``make seam``): the kit's DRC deck on 66
+       windows along the seam against the engine alone, and the supply nets
+       that meet, seen to fail in ``make bad-seam`` (record seam-1).
+       ``ACTIVE.LUP.1`` is not judged there, and the pair has no LVS.
    * - Boundary budgets of the partition
      - Partition budgets
      - Sign-off ``slack`` on the partition, with the shares in its
@@ -535,8 +551,13 @@ Other gaps:
 
 - The twelve runs took 25.1 s to 32.7 s in all in the top's bench check,
   depending on the load of the machine (records bench-5 and bench-6), 27.8 s
-  in the top's run of make-signoff-4 and 29.9 s in the partition's, against
-  40 s. At the highest load seen the margin is 7 s.
+  in the top's run of make-signoff-4 and 29.9 s in the partition's, and
+  16.9 s and 21.1 s in release-1.1, against 40 s. At the highest load seen the margin is 7 s.
+- The seam check does not judge ``ACTIVE.LUP.1``, which looks 30 um for a
+  tap and marks most windows of the engine alone and of the pair alike, and
+  the pair of engines has no LVS. Sign-off's ``drc`` gives no window
+  places, so its windows at partition edges cannot be counted (record
+  seam-1, *Yser-TQR integration notes*, Outline and abutment).
 - The review's run with the loop padded to 28 cycles does not exist. The
   slice reads a row file value 8 cycles after its update, so the loop can
   grow to 24 at most at the full update rate, and only with a new issue

@@ -13,8 +13,8 @@ signoff-slice-7, signoff-top-8 and own-checks-4 from another, recorded as
 make-signoff-2, and signoff-slice-8, signoff-top-9 and own-checks-5 from a
 third, recorded as make-signoff-3. The rows signoff-slice-9, signoff-top-10
 and own-checks-6 come from make-signoff-4, the closing run on the legal top
-grid, and signoff-slice-10, signoff-top-11 and own-checks-7 from
-release-1.0.
+grid, signoff-slice-10, signoff-top-11 and own-checks-7 from release-1.0, and
+signoff-slice-11, signoff-top-12 and own-checks-8 from release-1.1.
 
 .. list-table::
    :header-rows: 1
@@ -396,4 +396,40 @@ release-1.0.
      - +12.6 (flat, FF)
      -
      -
+     -
+   * - seam-1
+     - ``tqr_engine``
+     - edges listed, M9 straps cut back to the south edge, seam to the next engine in MX checked against the engine alone
+     - +34.8 (flow report)
+     - 0 (flow report)
+     - +13.0 (flow report)
+     -
+     - 0 seam markers in 66 windows along the seam
+     -
+   * - signoff-slice-11
+     - ``tqr_slice``
+     - release-1.1 from a clean checkout, SIGNOFF PASS with the release bars, ``lock`` judged
+     - +37.4
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 3,479.2
+   * - signoff-top-12
+     - ``tqr_engine``
+     - release-1.1 from a clean checkout, SIGNOFF PASS with the release bars, ``lock`` judged, hand-off folders
+     - +44.6
+     - 0
+     - +12.6
+     - 0 after detailed route
+     - 0 judged markers in 225 of 1,122 windows
+     - 10,895.7 (own cells)
+   * - own-checks-8
+     - both
+     - release-1.1: scan flush, flat timing, clock report, four-state reset, floorplan, edge and seam checks
+     - +31.7 (flat)
+     - 0 (flat)
+     - +12.6 (flat, FF)
+     -
+     - 0 seam markers in 66 windows along the seam
      -
