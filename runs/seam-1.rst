@@ -136,4 +136,11 @@ listed only the first 40 net faults, all of them unmatched shapes, so
 shorts first and counts each kind.
 
 Not checked: the router row's side of the north edge and whatever stands
-west and east, an LVS of the pair, and ``ACTIVE.LUP.1`` at the seam.
+west and east, an LVS of the pair, and ``ACTIVE.LUP.1`` at the seam. The
+net trace reads only the top's own wires and grid vias, not the cells'
+shapes, and judges each merged shape of a net on a layer as one, so a part
+of a merged shape that meets nothing is not seen by it when another part
+of the same shape meets the neighbour. A via that it cannot give one net
+keeps a name of its own, and the same via of the mirrored neighbour takes
+the same name, so the two would count as one net. The DRC windows and the
+edge classes cover the shapes themselves.
