@@ -9,8 +9,8 @@ LAYERS = {
     (1, 0): "NWELL", (2, 0): "FIN", (7, 0): "GATE", (10, 0): "GCUT", (11, 0): "ACTIVE",
     (12, 0): "NSELECT", (13, 0): "PSELECT", (16, 0): "LIG", (17, 0): "LISD", (88, 0): "SDT",
     (97, 0): "SLVT", (98, 0): "LVT", (18, 0): "V0", (19, 0): "M1", (21, 0): "V1", (20, 0): "M2",
-    (25, 0): "V2", (30, 0): "M3", (35, 0): "V3", (40, 0): "M4", (45, 0): "V4", (50, 0): "M5", (55, 0): "V5", (60, 0): "M6",
-    (65, 0): "V6", (70, 0): "M7", (75, 0): "V7", (80, 0): "M8", (85, 0): "V8", (90, 0): "M9",
+    (25, 0): "V2", (30, 0): "M3", (35, 0): "V3", (40, 0): "M4", (45, 0): "V4", (50, 0): "M5",
+    (55, 0): "V5", (60, 0): "M6", (65, 0): "V6", (70, 0): "M7", (75, 0): "V7", (80, 0): "M8", (85, 0): "V8", (90, 0): "M9",
     (95, 0): "V9", (100, 0): "BOUNDARY", (235, 0): "DIEAREA",
 }
 OUTLINE_LAYER = (235, 0)
@@ -26,6 +26,16 @@ def layer_name(info):
     if info.datatype == 2 and (info.layer, 0) in LAYERS:
         return LAYERS[(info.layer, 0)] + ".LABEL"
     return f"{info.layer}/{info.datatype}"
+
+
+def read_gds(path, top_name):
+    """A level's GDS, its top cell and that cell's outline."""
+    layout = db.Layout()
+    layout.read(path)
+    cell = layout.cell(top_name)
+    if cell is None:
+        raise RuntimeError(f"edges: no cell {top_name} in {path}")
+    return layout, cell, outline_of(layout, cell)
 
 
 def outline_of(layout, cell):
@@ -83,10 +93,7 @@ def owner_kind(layout, owner, top):
 
 # LIST
 def list_edges(args):
-    layout = db.Layout()
-    layout.read(args.gds)
-    cell = layout.cell(args.top)
-    outline = outline_of(layout, cell)
+    layout, cell, outline = read_gds(args.gds, args.top)
     nets = net_lookup(args) if args.def_file else {}
     groups = defaultdict(lambda: [0, 0.0, None])
     for edge, layer, owner, bbox, extent in beyond(layout, cell, outline):
@@ -115,12 +122,7 @@ def check_edges(args):
     if args.top not in rules:
         raise RuntimeError(f"edges: {args.rules} has no table for {args.top}")
     allowed = rules[args.top]
-    layout = db.Layout()
-    layout.read(args.gds)
-    cell = layout.cell(args.top)
-    if cell is None:
-        raise RuntimeError(f"edges: no cell {args.top} in {args.gds}")
-    outline = outline_of(layout, cell)
+    layout, cell, outline = read_gds(args.gds, args.top)
     found = defaultdict(lambda: [0, 0.0])
     strays = defaultdict(list)
     for edge, layer, owner, bbox, extent in beyond(layout, cell, outline):

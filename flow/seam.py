@@ -9,7 +9,7 @@ from concurrent.futures import ThreadPoolExecutor
 import klayout.db as db
 import klayout.rdb as rdb
 
-from edges import layer_name, outline_of, read_def
+from edges import layer_name, read_def, read_gds
 
 NET_LAYERS = ("M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7",
               "V7", "M8", "V8", "M9")
@@ -122,6 +122,10 @@ def marker_box(value):
     raise RuntimeError(f"seam: marker of unknown kind {value.to_s()}")
 
 
+def marker_polygon(value):
+    return value.polygon() if value.is_polygon() else db.DPolygon(value.box())
+
+
 def marker_key(value, trans):
     """An edge marker's place, the same whichever way round its edges run."""
     if value.is_edge_pair():
@@ -146,17 +150,15 @@ def seam_markers(single, pair, neighbour_um):
         area = db.Region()
         for value in single.get(rule, []):
             if value.is_polygon() or value.is_box():
-                polygon = value.polygon() if value.is_polygon() else db.DPolygon(value.box())
                 for trans in (identity, neighbour_um):
-                    area.insert(polygon.transformed(trans).to_itype(MARKER_DBU))
+                    area.insert(marker_polygon(value).transformed(trans).to_itype(MARKER_DBU))
             else:
                 known[marker_key(value, identity)] += 1
                 known[marker_key(value, neighbour_um)] += 1
         extra = []
         for value in values:
             if value.is_polygon() or value.is_box():
-                polygon = value.polygon() if value.is_polygon() else db.DPolygon(value.box())
-                if not (db.Region(polygon.to_itype(MARKER_DBU)) - area).is_empty():
+                if not (db.Region(marker_polygon(value).to_itype(MARKER_DBU)) - area).is_empty():
                     extra.append(value)
             elif not known[marker_key(value, identity)]:
                 extra.append(value)
@@ -226,17 +228,20 @@ def check_nets(args, neighbour):
     dbu, outline, ours, theirs, unlabelled = seam_nets(args, neighbour)
     faults = []
     crossing = 0
+    below = db.Region(db.Box(outline.left - 10**7, outline.bottom - 10**7, outline.right + 10**7, outline.bottom))
     for layer in NET_LAYERS:
         for net, region in ours.get(layer, {}).items():
             # Where different nets of the two engines touch
             for other, neighbour_region in theirs.get(layer, {}).items():
-                if other != net and not region.interacting(neighbour_region).is_empty():
-                    box = (region & neighbour_region).bbox() if not (region & neighbour_region).is_empty() \
-                        else region.interacting(neighbour_region).bbox()
+                if other == net:
+                    continue
+                touching = region.interacting(neighbour_region)
+                if not touching.is_empty():
+                    overlap = region & neighbour_region
+                    box = (touching if overlap.is_empty() else overlap).bbox()
                     faults.append(f"short {layer} {net} to the neighbour's {other} near "
                                   f"({box.center().x * dbu:.3f}, {box.center().y * dbu:.3f})")
             # Each shape beyond the south edge meets the neighbour's shape of the same net
-            below = db.Region(db.Box(outline.left - 10**7, outline.bottom - 10**7, outline.right + 10**7, outline.bottom))
             for polygon in region.interacting(below).each():
                 if polygon.bbox().bottom >= outline.bottom:
                     continue
@@ -267,10 +272,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     start = time.time()
 
-    layout = db.Layout()
-    layout.read(args.gds)
-    top = layout.cell(args.top)
-    outline = outline_of(layout, top)
+    layout, top, outline = read_gds(args.gds, args.top)
     args.shift = round(args.shift / layout.dbu)
     neighbour = neighbour_trans(args, outline)
     neighbour_um = db.DCplxTrans(neighbour.to_dtype(layout.dbu))
