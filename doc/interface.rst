@@ -192,9 +192,13 @@ Output packets
      - Cycle in which the error was found
 
 The error is found when the input port acts on the beat that shows it: the
-header (codes 1 to 5, and 7 for a configuration), the early ``tlast`` beat
-(code 6) or a tile's last beat without ``tlast`` (code 7). That is 0 to 2
-cycles after the beat is accepted, as the port's two-beat buffer holds it.
+header (codes 1 to 5 and 8, and 7 for a configuration), the early ``tlast``
+beat (code 6) or a tile's last beat without ``tlast`` (code 7). That is 0 to
+2 cycles after the beat is accepted, as the port's two-beat buffer holds it.
+The port acts on a header only while no earlier error record waits to be
+sent, so a bad header that finds the record slot full stays in the buffer,
+and ``s_axis_tready`` stays low, until ``m_axis_tready`` has taken that
+record. The cycle in the record is the one in which the port acted.
 
 .. list-table:: Status packet (one beat)
    :header-rows: 1
@@ -231,12 +235,15 @@ Matrix life cycle
 2. Loading. A valid configuration starts a matrix. Tile packets are accepted
    in any order. Each tile becomes present when its last beat is accepted, and
    kernels are dispatched as soon as they are ready. A configuration packet in
-   this state is held: ``s_axis_tready`` stays low while its header waits, and
-   it is taken once the engine is idle again. Since the tiles queued behind it
-   cannot arrive, the engine then stays blocked until reset. A source must
-   therefore send every tile of a matrix before the next configuration.
+   this state is an error (code 8, ``busy``). It is accepted and dropped, an
+   error record is sent, and the matrix stays in this state, so the tiles that
+   are still missing can follow. A source must send every tile of a matrix
+   before the next configuration.
 3. Factoring. Once all M*N tiles are present, ``s_axis_tready`` stays low for
-   every later beat until the engine is idle again.
+   every later beat until the engine is idle again. A configuration that
+   arrives now, or in state 4, waits on the port and is taken as the first
+   packet of state 1. Since no tile can be missing, the wait ends once the
+   status packet has been accepted.
 4. Draining. After the last kernel completes, the engine sends a result tile
    packet for every tile in index order t = i*N + j. Each tile that holds
    reflectors (j <= i and j < K) is followed by its tau packet. The status
@@ -282,6 +289,13 @@ incomplete by an error is not present and must be sent again.
    * - 7
      - ``long``
      - No ``tlast`` on the packet's last beat; the following beats are dropped through the next ``tlast``
+   * - 8
+     - ``busy``
+     - Configuration packet while a matrix is loading (state 2)
+
+A configuration packet is checked in the order of the table: a malformed one
+gives code 2, or else code 7, in every state, and only a well-formed one in
+state 2 gives code 8. A tile packet is checked in the order 3, 4, 5, 6, 7.
 
 Requests that meet
 ------------------
@@ -294,8 +308,11 @@ Requests that meet
 - Stream reads of results never meet kernel accesses, because the drain
   starts after the last kernel.
 - A tile packet during a factorization is accepted while its matrix still
-  has tiles outstanding (state 2). A configuration packet waits (state 2 and
-  3).
+  has tiles outstanding (state 2). A configuration packet in state 2 is
+  dropped with error code 8, and one in states 3 and 4 waits.
+- The last beat of a matrix's last tile and the next header can arrive in
+  adjacent cycles. The header is acted on only after that tile has been
+  written and counted, so it sees state 3, and a configuration waits.
 - The order in which kernels are dispatched is free within the dependency
   rules of the specification. Trace records come in dispatch order, and
   results do not depend on it.
