@@ -193,12 +193,16 @@ Output packets
 
 The error is found when the input port acts on the beat that shows it: the
 header (codes 1 to 5 and 8, and 7 for a configuration), the early ``tlast``
-beat (code 6) or a tile's last beat without ``tlast`` (code 7). That is 0 to
-2 cycles after the beat is accepted, as the port's two-beat buffer holds it.
-The port acts on a header only while no earlier error record waits to be
-sent, so a bad header that finds the record slot full stays in the buffer,
-and ``s_axis_tready`` stays low, until ``m_axis_tready`` has taken that
-record. The cycle in the record is the one in which the port acted.
+beat (code 6) or a tile's last beat without ``tlast`` (code 7). The input
+port keeps one error record in a slot of its own until the output takes it,
+which the output does between packets, once the beat ahead of it has been accepted.
+While the slot is free, the error is found 0 to 2 cycles after the beat is
+accepted, as the port's two-beat buffer holds it. While the slot is full, the
+beat that shows the next error stays in the buffer, and ``s_axis_tready``
+stays low, until the slot is free again. So with ``m_axis_tready`` held low,
+one record waits at the output, a second one in the slot, and a third bad
+packet stops the input. The cycle in the record is the one in which the port
+acted.
 
 .. list-table:: Status packet (one beat)
    :header-rows: 1
@@ -324,7 +328,8 @@ The engine has one clock domain, and the reset acts on all of it.
 ``s_axis_tready`` and ``m_axis_tvalid`` fall one cycle after ``rst_n`` is
 first sampled low, so no port accepts or offers a transfer while the logic
 behind it is in reset. A beat accepted in the cycle in which ``rst_n`` is
-first low is dropped. An output packet cut by reset ends without ``tlast``.
+first low is dropped. An output packet cut by reset ends without ``tlast``,
+and records that have not been sent are lost.
 Counting the first cycle in which ``rst_n`` is sampled high as cycle 0, both
 ports stay closed until cycle 4 and then reopen, with the engine idle, the banks' contents undefined, all tiles not
 present and the cycle counter at zero. The minimum reset length is 4 cycles.

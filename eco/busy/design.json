@@ -55,7 +55,7 @@
       "+test=reverse +cases=build/eco/busy/src/tests/cases/",
       "+test=upper +cases=build/eco/busy/src/tests/cases/",
       "+test=edge +cases=build/eco/busy/src/tests/cases/",
-      "+test=errors +cases=build/eco/busy/src/tests/cases/",
+      "+test=errors +busy +cases=build/eco/busy/src/tests/cases/",
       "+test=onetile +cases=build/eco/busy/src/tests/cases/",
       "+test=backpressure +seed=1 +cases=build/eco/busy/src/tests/cases/",
       "+test=reset_in +cases=build/eco/busy/src/tests/cases/",
