@@ -12,6 +12,7 @@ GROUTE_RUN     = laypnr -exit
 ROUTE_RUN      = laypnr -exit
 ECO_RUN        = laypnr -exit
 FINAL_RUN      = laypnr -exit
+ECO_LAYOUT_RUN = laypnr -exit
 VIEWS_RUN      = laypnr -exit
 CHECK_RUN      = laypnr -exit
 GDS_RUN        = tclsh
