@@ -27,12 +27,16 @@ synth: slice-synth top-synth
 %.stamp: FORCE
 	@flow/stamp.sh $@ $(STAMP_INPUTS)
 
-# Runs a stage with its log in the level's logs folder: $(1) design, $(2) log name, $(3) command
-define run
-	@mkdir -p $(BUILD)/$(1)/logs
-	@echo "$(1): $(2)"
-	@DESIGN=$(1) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || (tail -40 $(BUILD)/$(1)/logs/$(2).log; exit 1)
+# Runs a stage with its log in the level's logs folder: $(1) folder of the levels' logs, $(2) design,
+# $(3) log name, $(4) command
+define run_in
+	@mkdir -p $(1)/$(2)/logs
+	@echo "$(2): $(3)"
+	@DESIGN=$(2) $(4) > $(1)/$(2)/logs/$(3).log 2>&1 || (tail -40 $(1)/$(2)/logs/$(3).log; exit 1)
 endef
+
+# The same in BUILD: $(1) design, $(2) log name, $(3) command
+run = $(call run_in,$(BUILD),$(1),$(2),$(3))
 
 # LEVEL STAGES
 # $(1) design, $(2) level folder, $(3) views of other levels, $(4) their layouts
@@ -173,17 +177,18 @@ signoff-slice: $(SLICE)/8_final.gds
 signoff-top: $(TOP)/8_final.gds
 	$(SIGNOFF_RUN) run signoff/tqr_engine.toml --out build/signoff/top_full -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_OPTIONS)
 
-# The hand-off views and the project's own checks follow on the same layouts, every check even
-# after a failure.
+# The top is signed off in its ECO'd layout (eco/eco.mk), built from the released one. The hand-off
+# views and the project's own checks follow on the same layouts, every check even after a failure.
 signoff: signoff-slice
-	$(MAKE) signoff-top
+	$(MAKE) signoff-top-busy
 	$(MAKE) handoff
-	$(MAKE) -k own-checks
+	$(MAKE) -k own-checks-busy eco-equiv
 
 pictures: $(SLICE)/8_final.def $(TOP)/8_final.def
 	$(call run,tqr_slice,picture,STAGE=8_final $(PICTURE_RUN) flow/picture.tcl)
 	$(call run,tqr_engine,picture,STAGE=8_final $(PICTURE_RUN) flow/picture.tcl)
 	cp $(TOP)/reports/floorplan.png doc/floorplan.png
+	$(MAKE) eco-picture
 
 # Continuous integration: both levels through placement, their early sign-off and the floorplan check
 ci: slice-report top-report check-floorplan slice-early top-early
@@ -207,6 +212,8 @@ $(TOP_VIEWS) &: $(TOP)/views.stamp
 
 top-abstract: $(TOP_VIEWS)
 
+include eco/eco.mk
+
 # HAND-OFF
 # One folder a level with every view an integrator needs, taken only from a passing sign-off run
 # on the current layout: the run's own netlist and parasitics, the layout's GDS, LEF and Liberty,
@@ -217,17 +224,21 @@ HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_THREADS ?= 3
 HANDOFF_SLICE_RUN ?= build/signoff/slice_full
-HANDOFF_TOP_RUN   ?= build/signoff/top_full
+
+# The top is handed off from its ECO'd layout. Release 1.1's top still can be, with
+# HANDOFF_TOP=build/flow/tqr_engine HANDOFF_TOP_RUN=build/signoff/top_full.
+HANDOFF_TOP       ?= $(ECO_TOP)
+HANDOFF_TOP_RUN   ?= build/signoff/top_busy
 
 # One session a step: $(1) design, $(2) log name, $(3) script, with SIGNOFF_MODE and CORNER from the shell
 handoff_step = DESIGN=$(1) HANDOFF=$(HANDOFF) THREADS=$(HANDOFF_THREADS) $(HANDOFF_RUN) $(3) \
     > $(HANDOFF)/logs/$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(1)_$(2).log; exit 1; }
 
-# $(1) design, $(2) level folder, $(3) sign-off run
+# $(1) design, $(2) level folder, $(3) sign-off run, $(4) options of the gate
 define handoff_level
 .PHONY: handoff-$(1)
 handoff-$(1): $(2)/8_final.gds $(2)/abstract/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/abstract/$(1)_$(corner).lib)
-	python3 flow/handoff.py gate $(3)
+	python3 flow/handoff.py gate $(3) $(4)
 	rm -rf $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1)_*
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs
 	cp $(2)/8_final.gds $(HANDOFF)/$(1)/$(1).gds
@@ -251,7 +262,7 @@ handoff-$(1): $(2)/8_final.gds $(2)/abstract/$(1).lef $(foreach corner,$(HANDOFF
 endef
 
 $(eval $(call handoff_level,tqr_slice,$(SLICE),$(HANDOFF_SLICE_RUN)))
-$(eval $(call handoff_level,tqr_engine,$(TOP),$(HANDOFF_TOP_RUN)))
+$(eval $(call handoff_level,tqr_engine,$(HANDOFF_TOP),$(HANDOFF_TOP_RUN),--sources $(ECO_SRC)))
 
 # The top's folder takes the partition's Liberty and scan chains from the partition's folder.
 handoff-tqr_engine: handoff-tqr_slice

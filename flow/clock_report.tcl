@@ -28,9 +28,10 @@ proc level_views {design run corner} {
 # The top is read flat, with the routed partition linked into each instance, so that the
 # partitions' registers are measured on the same tree as the top's own.
 set signoff_runs [expr {[info exists ::env(SIGNOFF_RUNS)] ? $::env(SIGNOFF_RUNS) : "build/signoff"}]
+set top_run [expr {[info exists ::env(SIGNOFF_TOP_RUN)] ? $::env(SIGNOFF_TOP_RUN) : "top_full"}]
 foreach lib [cell_libs $corner {LVT RVT SLVT}] { read_liberty $lib }
 foreach master $macros { read_liberty [macro_lib $master] }
-lassign [level_views $design $signoff_runs/[expr {$level eq "top" ? "top_full" : "slice_full"}] $corner] netlist spef
+lassign [level_views $design $signoff_runs/[expr {$level eq "top" ? $top_run : "slice_full"}] $corner] netlist spef
 if {$level eq "top"} {
     lassign [level_views tqr_slice $signoff_runs/slice_full $corner] slice_netlist slice_spef
     read_verilog $slice_netlist

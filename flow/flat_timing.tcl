@@ -27,7 +27,8 @@ proc level_views {design run stage corner} {
 }
 
 set signoff_runs [expr {[info exists ::env(SIGNOFF_RUNS)] ? $::env(SIGNOFF_RUNS) : "build/signoff"}]
-lassign [level_views tqr_engine $signoff_runs/top_full $top_stage $corner] top_netlist top_spef
+set top_run [expr {[info exists ::env(SIGNOFF_TOP_RUN)] ? $::env(SIGNOFF_TOP_RUN) : "top_full"}]
+lassign [level_views tqr_engine $signoff_runs/$top_run $top_stage $corner] top_netlist top_spef
 lassign [level_views tqr_slice $signoff_runs/slice_full 8_final $corner] slice_netlist slice_spef
 puts "flat timing $mode $corner: top $top_netlist [expr {$top_spef eq "" ? "without parasitics" : $top_spef}]"
 puts "flat timing $mode $corner: partitions $slice_netlist $slice_spef"

@@ -1,8 +1,8 @@
 # TESTS
 # The test command of the project: the model's checks, the unit benches, the bench with coverage
-# and mutants, the bench's long run, both levels through placement with their early sign-off and
-# floorplan check, equivalence of the placed netlists, the four-state reset simulation and the
-# proofs of the mutant survivors.
+# and mutants, the design and bench checks of the busy ECO on its patched copy, the bench's long
+# run, both levels through placement with their early sign-off and floorplan check, equivalence
+# of the placed netlists, the four-state reset simulation and the proofs of the mutant survivors.
 
 .PHONY: test test-model test-units test-bench test-long equiv xprop
 
@@ -20,9 +20,10 @@ test-units:
 # Sign-off's function checks on the sources; a miss listed in tb/pending leaves the verdict open.
 # The goals are judged in the whole runs only, since the die-area goal needs a layout. Here the
 # bench itself fails on any loop or kernel latency other than the specification's.
-test-bench:
+test-bench: eco-source
 	$(SIGNOFF_RUN) run signoff/tqr_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/test_engine
 	$(SIGNOFF_RUN) run signoff/tqr_slice.toml --only lock,design,bench -j 4 --out build/signoff/test_slice
+	$(SIGNOFF_RUN) run signoff/tqr_engine_busy.toml --only lock,design,bench -j 4 --out build/signoff/test_busy
 
 # Testbench runs too long for the sign-off bench's time budget
 test-long:
@@ -35,64 +36,86 @@ xprop:
 	$(XPROP_RUN)
 
 # OWN CHECKS OF THE ROUTED LEVELS
-# Run by make signoff after the command, on the same layouts
-.PHONY: own-checks scan-flush flat-timing clock-report xprop-final check-final seam
+# make signoff runs them on the ECO'd top after the command, on the same layouts. Each set reads
+# the levels in one folder and writes its reports and logs in another. make own-checks reads and
+# writes BUILD. make own-checks-busy reads the ECO'd top with the released partition linked beside
+# it, and writes to build/eco/busy/checks.
+ECO_CHECKS := $(ECO)/checks
 
-own-checks: scan-flush flat-timing clock-report xprop-final check-final seam
+# Files that a set reads, made first only in BUILD. The ECO'd top's checks make nothing and read
+# the layout that eco-gds left, so that no stage of the release runs again.
+# $(1) folder of the levels, $(2) files
+check_inputs = $(if $(filter $(BUILD),$(1)),$(addprefix $(1)/,$(2)))
 
-xprop-final: $(SLICE)/8_final.v $(TOP)/8_final.v
-	$(XPROP_RUN) final
+# The seam to the next engine, set in MX below the top: the kit's DRC deck on a band along the
+# south edge of the pair and of the engine alone, and the nets that meet there. $(1) folder of the levels
+ASAP7_DIR ?= $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)
+top_lefs = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(ASAP7_DIR)/lef/fakeram7_256x256.lef $(ASAP7_DIR)/lef/fakeram_256x128.lef $(1)/tqr_slice/abstract/tqr_slice.lef
+SEAM_JOBS ?= 12
+seam_command = python3 flow/seam.py $(1)/tqr_engine/8_final.gds tqr_engine --def $(1)/tqr_engine/8_final.def \
+    --lefs "$(call top_lefs,$(1))" --lyt $(ASAP7_DIR)/KLayout/asap7.lyt --deck $(ASAP7_DIR)/drc/asap7.lydrc --jobs $(SEAM_JOBS)
+SEAM = $(call seam_command,$(BUILD))
+
+# Flat timing, one session a corner and mode; make -k runs the rest past a failing one
+flat_runs = $(foreach corner,SS FF,$(foreach mode,func shift,flat-timing$(1)-$(corner)-$(mode)))
+
+# $(1) suffix of the targets, $(2) folder of the levels, $(3) folder of the results, $(4) the top's
+# sign-off run in build/signoff
+define own_checks
+.PHONY: own-checks$(1) scan-flush$(1) flat-timing$(1) $(call flat_runs,$(1)) clock-report$(1) xprop-final$(1) \
+        check-final$(1) seam$(1)
+
+own-checks$(1): scan-flush$(1) flat-timing$(1) clock-report$(1) xprop-final$(1) check-final$(1) seam$(1)
+
+xprop-final$(1): $(call check_inputs,$(2),tqr_slice/8_final.v tqr_engine/8_final.v)
+	BUILD=$(2) XPROP_DIR=$(3)/xprop $(XPROP_RUN) final
 
 # The routed levels held to the floorplan, utilization, SLVT and scan targets, and their layouts
 # to the shapes that each edge allows
-check-final: $(SLICE)/8_final.odb $(TOP)/8_final.odb $(SLICE)/8_final.gds $(TOP)/8_final.gds
-	$(call run,tqr_slice,check_final,STAGE=8_final $(CHECK_RUN) flow/check_floorplan.tcl)
-	$(call run,tqr_engine,check_final,STAGE=8_final $(CHECK_RUN) flow/check_floorplan.tcl)
-	$(call run,tqr_slice,check_edges,python3 flow/edges.py check $(SLICE)/8_final.gds tqr_slice)
-	$(call run,tqr_engine,check_edges,python3 flow/edges.py check $(TOP)/8_final.gds tqr_engine)
-	@grep -h "^check" $(SLICE)/logs/check_final.log $(TOP)/logs/check_final.log \
-	    $(SLICE)/logs/check_edges.log $(TOP)/logs/check_edges.log
+check-final$(1): $(call check_inputs,$(2),$(foreach file,8_final.odb 8_final.gds,tqr_slice/$(file) tqr_engine/$(file)))
+	$$(call run_in,$(3),tqr_slice,check_final,BUILD=$(2) STAGE=8_final $(CHECK_RUN) flow/check_floorplan.tcl)
+	$$(call run_in,$(3),tqr_engine,check_final,BUILD=$(2) STAGE=8_final $(CHECK_RUN) flow/check_floorplan.tcl)
+	$$(call run_in,$(3),tqr_slice,check_edges,python3 flow/edges.py check $(2)/tqr_slice/8_final.gds tqr_slice)
+	$$(call run_in,$(3),tqr_engine,check_edges,python3 flow/edges.py check $(2)/tqr_engine/8_final.gds tqr_engine)
+	@grep -h "^check" $(3)/tqr_slice/logs/check_final.log $(3)/tqr_engine/logs/check_final.log \
+	    $(3)/tqr_slice/logs/check_edges.log $(3)/tqr_engine/logs/check_edges.log
 
-# The seam to the next engine, set in MX below the top: the kit's DRC deck on a band along the
-# south edge of the pair and of the engine alone, and the nets that meet there
-ASAP7_DIR ?= $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)
-TOP_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
-    $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-    $(ASAP7_DIR)/lef/fakeram7_256x256.lef $(ASAP7_DIR)/lef/fakeram_256x128.lef $(SLICE)/abstract/tqr_slice.lef
-SEAM = python3 flow/seam.py $(TOP)/8_final.gds tqr_engine --def $(TOP)/8_final.def --lefs "$(TOP_LEFS)" \
-    --lyt $(ASAP7_DIR)/KLayout/asap7.lyt --deck $(ASAP7_DIR)/drc/asap7.lydrc
+seam$(1): $(call check_inputs,$(2),tqr_engine/8_final.gds tqr_engine/8_final.def)
+	$$(call run_in,$(3),tqr_engine,seam,$(call seam_command,$(2)) --out $(3)/seam)
+	@grep -h -E "^(seam|nets)" $(3)/tqr_engine/logs/seam.log
 
-seam: $(TOP)/8_final.gds $(TOP)/8_final.def
-	$(call run,tqr_engine,seam,$(SEAM) --out $(BUILD)/seam)
-	@grep -h -E "^(seam|nets)" $(TOP)/logs/seam.log
+scan-flush$(1): $(call check_inputs,$(2),tqr_slice/8_final.v tqr_engine/8_final.v)
+	BUILD=$(2) SCAN_DIR=$(3)/scan tests/scan/run_scan_flush.sh slice final
+	BUILD=$(2) SCAN_DIR=$(3)/scan tests/scan/run_scan_flush.sh top final
 
-scan-flush: $(SLICE)/8_final.v $(TOP)/8_final.v
-	tests/scan/run_scan_flush.sh slice final
-	tests/scan/run_scan_flush.sh top final
+flat-timing$(1): $(call flat_runs,$(1))
+$(call flat_runs,$(1)): corner = $$(firstword $$(subst -, ,$$*))
+$(call flat_runs,$(1)): mode = $$(lastword $$(subst -, ,$$*))
+$(call flat_runs,$(1)): flat-timing$(1)-%: $(call check_inputs,$(2),tqr_slice/8_final.spef tqr_engine/8_final.spef)
+	$$(call run_in,$(3),tqr_engine,flat_$$*,BUILD=$(2) CORNER=$$(corner) SIGNOFF_MODE=$$(mode) SIGNOFF_TOP_RUN=$(4) FLAT_DIR=$(3)/flat $(FLAT_RUN) flow/flat_timing.tcl)
+	@grep "^flat timing" $(3)/tqr_engine/logs/flat_$$*.log
 
-# One session a corner and mode; make -k runs the rest past a failing one
-flat-timing: flat-timing-SS-func flat-timing-SS-shift flat-timing-FF-func flat-timing-FF-shift
-flat-timing-%: corner = $(firstword $(subst -, ,$*))
-flat-timing-%: mode = $(lastword $(subst -, ,$*))
-flat-timing-%: $(SLICE)/8_final.spef $(TOP)/8_final.spef
-	$(call run,tqr_engine,flat_$*,CORNER=$(corner) SIGNOFF_MODE=$(mode) $(FLAT_RUN) flow/flat_timing.tcl)
-	@grep "^flat timing" $(TOP)/logs/flat_$*.log
+clock-report$(1): $(call check_inputs,$(2),tqr_slice/8_final.spef tqr_engine/8_final.spef)
+	$$(call run_in,$(3),tqr_slice,clock_SS,BUILD=$(2) CORNER=SS CLOCK_DIR=$(3)/clock $(CLOCK_RUN) flow/clock_report.tcl)
+	$$(call run_in,$(3),tqr_slice,clock_FF,BUILD=$(2) CORNER=FF CLOCK_DIR=$(3)/clock $(CLOCK_RUN) flow/clock_report.tcl)
+	$$(call run_in,$(3),tqr_engine,clock_SS,BUILD=$(2) CORNER=SS CLOCK_DIR=$(3)/clock SIGNOFF_TOP_RUN=$(4) $(CLOCK_RUN) flow/clock_report.tcl)
+	$$(call run_in,$(3),tqr_engine,clock_FF,BUILD=$(2) CORNER=FF CLOCK_DIR=$(3)/clock SIGNOFF_TOP_RUN=$(4) $(CLOCK_RUN) flow/clock_report.tcl)
+	@cat $(3)/clock/*.rpt
+endef
 
-clock-report: $(SLICE)/8_final.spef $(TOP)/8_final.spef
-	$(call run,tqr_slice,clock_SS,CORNER=SS $(CLOCK_RUN) flow/clock_report.tcl)
-	$(call run,tqr_slice,clock_FF,CORNER=FF $(CLOCK_RUN) flow/clock_report.tcl)
-	$(call run,tqr_engine,clock_SS,CORNER=SS $(CLOCK_RUN) flow/clock_report.tcl)
-	$(call run,tqr_engine,clock_FF,CORNER=FF $(CLOCK_RUN) flow/clock_report.tcl)
-	@cat $(BUILD)/clock/*.rpt
+$(eval $(call own_checks,,$(BUILD),$(BUILD),top_full))
+$(eval $(call own_checks,-busy,$(ECO_LAYOUT),$(ECO_CHECKS),top_busy))
 
 # OWN CHECKS ON BAD INPUTS
 # Each own check of the routed levels runs once on a bad input made from the real results, and
 # must fail there with its own message.
 BAD := $(BUILD)/bad_inputs
 EXPECT_FAILURE := tests/bad_inputs/expect_failure.sh
-.PHONY: bad-inputs bad-bench bad-scan bad-flat bad-clock bad-floorplan bad-edges bad-seam
+.PHONY: bad-inputs bad-bench bad-bench-busy bad-scan bad-flat bad-clock bad-floorplan bad-edges bad-seam
 
-bad-inputs: bad-bench bad-scan bad-flat bad-clock bad-floorplan bad-edges bad-seam bad-handoff
+bad-inputs: bad-bench bad-bench-busy bad-scan bad-flat bad-clock bad-floorplan bad-edges bad-seam bad-handoff
 
 # Kernel lists whose first panel kernel has one zero-sigma column more or less than the model
 # found, on the port timing of test=onetile and on the trace records of test=tall, an RTL copy
@@ -139,6 +162,14 @@ bad-bench:
 	python3 tests/bad_inputs/zero_scale_exponent.py rtl $(BAD)/bench/rtl_scale
 	$(EXPECT_FAILURE) "bench, zero test of the scale multiplier" "matrix 17, result tile [(]0,0[)], beat [0-9]+ differs" $(BAD)/bench/scale.log \
 	    env RTL_DIR=$(BAD)/bench/rtl_scale BENCH_DIR=$(BAD)/bench/out_scale tests/bench/run_bench.sh edge
+
+# The busy ECO's patched bench on release 1.1's RTL, which holds a configuration on the port
+# while a matrix loads
+bad-bench-busy: eco-source
+	$(EXPECT_FAILURE) "bench of the busy ECO on release 1.1" \
+	    "configuration [0-9a-f]+ offered at cycle [0-9]+ while matrix [0-9]+ is loading: no s_axis_tready within [0-9]+ cycles" \
+	    $(BAD)/bench_busy/busy.log \
+	    env TB_DIR=$(ECO_SRC)/tb BENCH_DIR=$(BAD)/bench_busy/out tests/bench/run_bench.sh errors +busy +cases=$(ECO_SRC)/tests/cases/
 
 # A partition netlist whose first scan flop has its clock pin tied low
 bad-scan: $(SLICE)/8_final.v

@@ -1,0 +1,117 @@
+# FUNCTIONAL ECO: CONFIGURATION WHILE LOADING
+# Release 1.1 stays as built by the stages above. The change is a patched copy of its sources,
+# synthesized with the same script, and a script on the released top's routed database.
+ECO          := build/eco/busy
+ECO_SRC      := $(ECO)/src
+ECO_SYNTH    := $(ECO)/flow
+ECO_LAYOUT   := $(ECO)/layout
+ECO_TOP      := $(ECO_LAYOUT)/tqr_engine
+ECO_PATCHES  := $(sort $(wildcard eco/busy/*.patch))
+ECO_SOURCES  := $(RTL) $(wildcard tb/*.sv tb/models/*.sv model/*.py) $(shell find tests/cases -type f 2>/dev/null)
+ECO_RTL      := $(patsubst $(RTL_DIR)/%,$(ECO_SRC)/rtl/%,$(RTL))
+
+.PHONY: eco-source eco-synth eco-layout eco-gds eco-views signoff-top-busy
+
+# Patched copy of the RTL, bench, model and cases
+$(ECO)/source.stamp: STAMP_INPUTS = $(ECO_PATCHES) $(ECO_SOURCES)
+$(ECO_SRC)/rtl/tqr_stream_in.sv: $(ECO)/source.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+eco-source: $(ECO_SRC)/rtl/tqr_stream_in.sv
+
+# SYNTHESIS
+# The frozen script on the patched RTL, with the released partition's views linked beside it
+$(ECO_SYNTH)/tqr_engine/synth.stamp: STAMP_INPUTS = $(ECO_RTL) tools/synth.tcl $(PLATFORM) flow/tqr_engine.cfg.tcl \
+    constraints/tqr_engine.sdc $(SLICE_VIEWS)
+$(ECO_SYNTH)/tqr_engine/synth.stamp: $(ECO_SRC)/rtl/tqr_stream_in.sv $(SLICE_VIEWS)
+$(ECO_SYNTH)/tqr_engine/1_synth.v: $(ECO_SYNTH)/tqr_engine/synth.stamp
+	@mkdir -p $(ECO_SYNTH)/tqr_slice
+	@ln -sfnrT $(SLICE)/abstract $(ECO_SYNTH)/tqr_slice/abstract
+	$(call run_in,$(ECO_SYNTH),tqr_engine,1_synth,BUILD=$(ECO_SYNTH) RTL_DIR=$(ECO_SRC)/rtl $(SYNTH_RUN) tools/synth.tcl)
+
+eco-synth: $(ECO_SYNTH)/tqr_engine/1_synth.v
+
+# LAYOUT
+# The ECO script reads the released top and writes the outputs of the final stage into the ECO's
+# own folder, where the partition is linked, so that every check sees the ECO'd top beside it.
+ECO_SCRIPT        := eco/busy/layout.tcl
+ECO_LAYOUT_INPUTS := $(TOP)/8_final.odb $(TOP)/8_final.def $(TOP)/sources_VDD.vsrc $(TOP)/sources_VSS.vsrc \
+    $(ECO_SCRIPT) $(PLATFORM) flow/tqr_engine.cfg.tcl constraints/tqr_engine.sdc $(SLICE_VIEWS) \
+    $(ECO_SYNTH)/tqr_engine/1_synth.v
+ECO_DATABASES     := $(addprefix $(ECO_TOP)/,8_final.odb 8_final.def 8_final.v 8_final.spef)
+ECO_OUTPUTS       := $(ECO_DATABASES) $(addprefix $(ECO_TOP)/,reports/8_final.summary.rpt reports/scan_chains.txt \
+    sources_VDD.vsrc sources_VSS.vsrc)
+
+# Every output is removed first and must be there afterwards, so that none is left from an earlier
+# run. The supply sources may be copied with their dates, so only the databases stand as targets.
+$(ECO_TOP)/layout.stamp: STAMP_INPUTS = $(ECO_LAYOUT_INPUTS)
+$(ECO_TOP)/layout.stamp: $(ECO_LAYOUT_INPUTS)
+$(ECO_DATABASES) &: $(ECO_TOP)/layout.stamp
+	@rm -f $(ECO_OUTPUTS)
+	@mkdir -p $(ECO_TOP)/logs
+	@ln -sfnrT $(SLICE) $(ECO_LAYOUT)/tqr_slice
+	@echo "tqr_engine: busy ECO"
+	@DESIGN=tqr_engine BUILD=$(BUILD) ECO_BUILD=$(ECO_LAYOUT) $(ECO_LAYOUT_RUN) $(ECO_SCRIPT) \
+	    > $(ECO_TOP)/logs/8_final.log 2>&1 || (tail -40 $(ECO_TOP)/logs/8_final.log; exit 1)
+	@for file in $(ECO_OUTPUTS); do \
+	    [ -f $$file ] || { echo "busy ECO: $$file not written"; exit 1; }; \
+	done
+	@cat $(ECO_TOP)/reports/8_final.summary.rpt
+
+eco-layout: $(ECO_DATABASES)
+
+# GDS AND VIEWS
+$(ECO_TOP)/gds.stamp: STAMP_INPUTS = $(ECO_TOP)/8_final.def flow/gds.tcl flow/gds.py $(PLATFORM) \
+    flow/tqr_engine.cfg.tcl $(SLICE)/8_final.gds
+$(ECO_TOP)/gds.stamp: $(ECO_TOP)/8_final.def $(SLICE)/8_final.gds
+$(ECO_TOP)/8_final.gds: $(ECO_TOP)/gds.stamp
+	$(call run_in,$(ECO_LAYOUT),tqr_engine,8_gds,BUILD=$(ECO_LAYOUT) $(GDS_RUN) flow/gds.tcl)
+
+eco-gds: $(ECO_TOP)/8_final.gds
+
+# One session a corner, as for the released top
+ECO_VIEWS = $(ECO_TOP)/abstract/tqr_engine.lef $(ECO_TOP)/abstract/tqr_engine_SS.lib \
+            $(ECO_TOP)/abstract/tqr_engine_TT.lib $(ECO_TOP)/abstract/tqr_engine_FF.lib
+$(ECO_TOP)/views.stamp: STAMP_INPUTS = $(ECO_TOP)/8_final.odb $(ECO_TOP)/8_final.spef flow/abstract.tcl $(PLATFORM) \
+    flow/tqr_engine.cfg.tcl constraints/tqr_engine.sdc $(SLICE_VIEWS)
+$(ECO_TOP)/views.stamp: $(ECO_TOP)/8_final.odb $(SLICE_VIEWS)
+$(ECO_VIEWS) &: $(ECO_TOP)/views.stamp
+	$(call run_in,$(ECO_LAYOUT),tqr_engine,9_views_SS,BUILD=$(ECO_LAYOUT) CORNER=SS $(VIEWS_RUN) flow/abstract.tcl)
+	$(call run_in,$(ECO_LAYOUT),tqr_engine,9_views_TT,BUILD=$(ECO_LAYOUT) CORNER=TT $(VIEWS_RUN) flow/abstract.tcl)
+	$(call run_in,$(ECO_LAYOUT),tqr_engine,9_views_FF,BUILD=$(ECO_LAYOUT) CORNER=FF $(VIEWS_RUN) flow/abstract.tcl)
+
+eco-views: $(ECO_VIEWS)
+
+# SIGN-OFF
+# The ECO'd top's whole run. Its levels check reads the partition's run, so make signoff runs
+# the partition first.
+signoff-top-busy: $(ECO_TOP)/8_final.gds
+	$(SIGNOFF_RUN) run signoff/tqr_engine_busy.toml --out build/signoff/top_busy -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_OPTIONS)
+
+# EQUIVALENCE
+# The ECO'd netlist against the patched RTL, with the released synthesis's stages as hints, since
+# the ECO'd netlist grew from that synthesis and not from the patched one
+.PHONY: eco-equiv eco-picture
+ECO_EQUIV := $(ECO)/equiv
+
+eco-equiv: $(ECO_TOP)/8_final.v $(ECO_SRC)/rtl/tqr_stream_in.sv
+	rm -rf $(ECO_EQUIV)
+	mkdir -p $(ECO_EQUIV)/tqr_engine/synth $(ECO_EQUIV)/tqr_slice
+	cp $(TOP)/1_synth.v $(ECO_EQUIV)/tqr_engine/
+	cp -r $(TOP)/synth/stages $(ECO_EQUIV)/tqr_engine/synth/
+	cp $(ECO_TOP)/8_final.v $(ECO_EQUIV)/tqr_engine/
+	cp -r $(SLICE)/abstract $(ECO_EQUIV)/tqr_slice/
+	BUILD=$(ECO_EQUIV) RTL_DIR=$(ECO_SRC)/rtl EQUIV_DIR=$(ECO_EQUIV)/work $(EQUIV_RUN) tqr_engine final
+
+# PICTURE
+# The area that the ECO changed, with its new gates marked
+eco-picture: $(ECO_TOP)/8_final.def
+	$(call run_in,$(ECO_LAYOUT),tqr_engine,picture,BUILD=$(BUILD) ECO_BUILD=$(ECO_LAYOUT) $(PICTURE_RUN) eco/busy/picture.tcl)
+	cp $(ECO_TOP)/reports/9_busy.png runs/tqr_engine_busy_area.png
