@@ -96,16 +96,17 @@ signoff-top-busy: $(ECO_TOP)/8_final.gds
 	$(SIGNOFF_RUN) run signoff/tqr_engine_busy.toml --out build/signoff/top_busy -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_OPTIONS)
 
 # EQUIVALENCE
-# The ECO'd netlist against the patched RTL, with the released synthesis's stages as hints, since
-# the ECO'd netlist grew from that synthesis and not from the patched one
+# The ECO'd netlist against the patched RTL, with the patched synthesis's stages as hints. The
+# released synthesis's stages pair its netlist with the released RTL and left the search without
+# an answer (no relation between the registers within 900 s), and so did no hints at all.
 .PHONY: eco-equiv eco-picture
 ECO_EQUIV := $(ECO)/equiv
 
-eco-equiv: $(ECO_TOP)/8_final.v $(ECO_SRC)/rtl/tqr_stream_in.sv
+eco-equiv: $(ECO_TOP)/8_final.v $(ECO_SYNTH)/tqr_engine/1_synth.v
 	rm -rf $(ECO_EQUIV)
 	mkdir -p $(ECO_EQUIV)/tqr_engine/synth $(ECO_EQUIV)/tqr_slice
-	cp $(TOP)/1_synth.v $(ECO_EQUIV)/tqr_engine/
-	cp -r $(TOP)/synth/stages $(ECO_EQUIV)/tqr_engine/synth/
+	cp $(ECO_SYNTH)/tqr_engine/1_synth.v $(ECO_EQUIV)/tqr_engine/
+	cp -r $(ECO_SYNTH)/tqr_engine/synth/stages $(ECO_EQUIV)/tqr_engine/synth/
 	cp $(ECO_TOP)/8_final.v $(ECO_EQUIV)/tqr_engine/
 	cp -r $(SLICE)/abstract $(ECO_EQUIV)/tqr_slice/
 	BUILD=$(ECO_EQUIV) RTL_DIR=$(ECO_SRC)/rtl EQUIV_DIR=$(ECO_EQUIV)/work $(EQUIV_RUN) tqr_engine final
@@ -115,3 +116,24 @@ eco-equiv: $(ECO_TOP)/8_final.v $(ECO_SRC)/rtl/tqr_stream_in.sv
 eco-picture: $(ECO_TOP)/8_final.def
 	$(call run_in,$(ECO_LAYOUT),tqr_engine,picture,BUILD=$(BUILD) ECO_BUILD=$(ECO_LAYOUT) $(PICTURE_RUN) eco/busy/picture.tcl)
 	cp $(ECO_TOP)/reports/9_busy.png runs/tqr_engine_busy_area.png
+
+# BAD INPUTS
+# The ECO script on its own output, where the header allowance gate and the tie cell are gone, must
+# stop; and the released top's netlist must fail the equivalence proof against the patched RTL.
+.PHONY: bad-eco-layout bad-eco-equiv
+bad-inputs: bad-eco-layout bad-eco-equiv
+
+bad-eco-layout: $(ECO_DATABASES)
+	rm -rf $(BAD)/eco_layout && mkdir -p $(BAD)/eco_layout
+	$(EXPECT_FAILURE) "ECO script on the ECO'd top" "0 gates take the header allowance, 1 expected" \
+	    $(BAD)/eco_layout/run.log \
+	    env DESIGN=tqr_engine BUILD=$(ECO_LAYOUT) ECO_BUILD=$(BAD)/eco_layout $(ECO_LAYOUT_RUN) $(ECO_SCRIPT)
+
+bad-eco-equiv: $(TOP)/8_final.v $(ECO_SYNTH)/tqr_engine/1_synth.v
+	rm -rf $(BAD)/eco_equiv && mkdir -p $(BAD)/eco_equiv/tqr_engine/synth $(BAD)/eco_equiv/tqr_slice
+	cp $(ECO_SYNTH)/tqr_engine/1_synth.v $(BAD)/eco_equiv/tqr_engine/
+	cp -r $(ECO_SYNTH)/tqr_engine/synth/stages $(BAD)/eco_equiv/tqr_engine/synth/
+	cp $(TOP)/8_final.v $(BAD)/eco_equiv/tqr_engine/
+	cp -r $(SLICE)/abstract $(BAD)/eco_equiv/tqr_slice/
+	$(EXPECT_FAILURE) "ECO equivalence, released netlist" "NOT-EQUIVALENT" $(BAD)/eco_equiv/check.log \
+	    env BUILD=$(BAD)/eco_equiv RTL_DIR=$(ECO_SRC)/rtl EQUIV_DIR=$(BAD)/eco_equiv/work $(EQUIV_RUN) tqr_engine final

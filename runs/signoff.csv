@@ -13,6 +13,20 @@ tqr_engine,setup_slack_ns,0.044559
 tqr_engine,synth_cells,47299
 tqr_engine,timed_endpoints,53674
 tqr_engine,wire_length_um,1.52663e+06
+tqr_engine-busy,bench_loop_cycles,20
+tqr_engine-busy,bench_update_cycles,553
+tqr_engine-busy,cell_area_um2,10895.9
+tqr_engine-busy,core_area_um2,59463.1
+tqr_engine-busy,die_area_um2,105399
+tqr_engine-busy,excepted_endpoints,0
+tqr_engine-busy,exceptions,2
+tqr_engine-busy,hold_slack_ns,0.012587
+tqr_engine-busy,period_ns,1.111
+tqr_engine-busy,power_mw,103.618
+tqr_engine-busy,setup_slack_ns,0.044472
+tqr_engine-busy,synth_cells,47192
+tqr_engine-busy,timed_endpoints,53676
+tqr_engine-busy,wire_length_um,1.52671e+06
 tqr_slice,bench_loop_cycles,20
 tqr_slice,bench_update_cycles,553
 tqr_slice,cell_area_um2,3479.18
