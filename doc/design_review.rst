@@ -108,3 +108,24 @@ Second review
      - serious
      - A configuration waits until the previous matrix has left, with ``s_axis_tready`` low meanwhile
      - ``test=backpressure`` (output stalled while the next configuration waits)
+
+Configuration while loading
+---------------------------
+
+Release 1.2 changes the input port's life cycle by an ECO on release 1.1's
+routed top. Its failing case is kept here with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A matrix of 2 x 1 tiles gets its configuration and tile (0,0), and the host sends the next configuration before tile (1,0). Release 1.1 holds that configuration on the port with ``s_axis_tready`` low, tile (1,0) can no longer arrive, and the NoC router port that feeds the engine stays stalled, with whatever it queued behind the beat, until the engine is reset
+     - serious
+     - In state 2 a configuration is an error with code 8 (``busy``): it is accepted and dropped, an error record is sent, and the matrix goes on loading. In states 3 and 4 it still waits, which ends once the status packet has been accepted
+     - ``test=errors +busy`` (configurations at the start, middle and end of loading, back to back, behind a full record slot and in states 3 and 4, a reset at each); release 1.1's RTL fails it (``make bad-bench-busy``)

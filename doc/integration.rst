@@ -12,6 +12,41 @@ The figures below come from release-1.1 (signoff-slice-11,
 signoff-top-12 and own-checks-8, commit 547c727) and from the hand-off
 folders that release-1.1 wrote from that build.
 
+Release 1.2
+-----------
+
+Release 1.2 changes one behaviour of the input port. A configuration packet
+that arrives while a matrix is loading is now an error with code 8
+(``busy``): it is accepted and dropped, an error record is sent, and the
+matrix goes on loading. Release 1.1 held such a packet on the port with
+``s_axis_tready`` low until a reset, and so stalled the router port that
+feeds the engine. A configuration in the factoring or draining state still
+waits, as before (*Yser-TQR interface*, Matrix life cycle and Errors). For
+the chip this means:
+
+- No port, pin, pin shape, pin order, outline or supply changes. The
+  partition is not touched, and its hand-off folder is release 1.1's.
+- The top's GDS, LEF, timing views, netlist and parasitics are new files,
+  written from the ECO'd layout. The LEF and the timing views have the same
+  pins and arcs as before.
+- The error code field of the error record, bits [7:4], was always four bits
+  wide. Bit 7 is set only by code 8.
+- A source that sends a configuration before the last tile of the matrix now
+  sees a ``busy`` record at once. It must still send the missing tiles, and
+  send the configuration again after the status packet.
+
+The change was made as an ECO on release 1.1's routed top, so that the rest
+of the layout is the signed-off one. ``make`` builds release 1.1's levels
+with their own scripts, then applies the ECO: it patches a copy of the RTL,
+bench, model and cases (``eco/busy/*.patch``, into
+``build/eco/busy/src/``), synthesizes that copy with the same script,
+and runs ``eco/busy/layout.tcl`` on the top's final database. The script
+adds five gates, removes four, reroutes the 24 nets whose pins changed, and
+moves no cell. Its outputs stand in ``build/eco/busy/layout/tqr_engine/``
+under the final stage's names, beside a link to the partition. ``make
+signoff`` signs off the partition and the ECO'd top, hands off from the
+ECO'd top and runs the own checks there. Run eco-busy-1 records the ECO.
+
 Hand-off folders
 ----------------
 

@@ -43,6 +43,8 @@ Testbench runs
      - Zero column, zero diagonal, zero tiles, 1e-20 scaling, infinities, NaN, elements beyond the range, with their status flags (R5, S4); a pair sum that rounds into the next binade, an infinity against a finite sum one binade below it, a tile whose columns cancel down to ties in the FMAs' rounding, and two 2x1 matrices whose TSQRT updates round a tie that only the addend's bits below the FMA's window decide (rows 0, 2, 4 and 8), the second with a GEQRT tau of exactly 2 over a zero column
    * - ``test=errors``
      - Every error code once, each followed by recovery, then two bad packets back to back; random stalls on both streams, and each error record held at the output for 12 cycles
+   * - ``test=errors +busy`` (release 1.2)
+     - The errors run, then five matrices of the busy case, each sent up to a moment under test, reset there, and sent again with its configuration offered in the first cycle after the reset: a configuration in the cycle after the matrix's own; configurations back to back between tiles, malformed ones among them (codes 2 and 7); one before the last tile and the next one in the cycle after the last beat, which must wait through state 3; two bad ones and the next matrix's configuration during the drain (state 4); four with ``m_axis_tready`` held low, so that the port stops behind a full record slot
    * - ``test=onetile``
      - A 1x1 matrix timed at the ports: 15 chained loops show any extra loop cycle (R3)
    * - ``test=backpressure +seed=1``
@@ -51,6 +53,15 @@ Testbench runs
      - Minimum-length resets in an input packet, in a kernel, in an output packet and at power-up, each followed by a beat in the first cycle the port can take it (R4)
    * - ``test=tall``
      - A 64x1 matrix, trace on, that fills every tile position and every reflector bank word. Random tiles stand at indices 0, 16, 32, 48 and 63 and the rest are zero, so that most TSQRTs are short. The output stalls for the first 15,000 cycles, so the trace queue fills and holds back a dispatch. About 80,000 cycles, so it runs outside the sign-off bench (``make test-long``)
+
+The runs of release 1.2 are the same twelve, on the ECO's patched copy of
+the RTL, bench, model and cases (sign-off configuration
+``signoff/tqr_engine_busy.toml``), with the errors run extended by
+``+busy``. The patched bench also holds every run to two bounds of its
+own: a header on the port of an idle or loading engine is taken within 64
+cycles, and an error record leaves within 64 cycles of its beat, counting
+only cycles with ``m_axis_tready`` high. It matches each record to its own
+input line, so that records lost to a reset are allowed for.
 
 Every run compares results, tau values and status packets bit for bit,
 checks each trace record against the dependency rules, the bench's own cycle
@@ -410,13 +421,17 @@ its report. Interface sections are marked as such.
    * - Idle, loading, factoring and draining, drain in index order with tau
        packets and the status packet last
      - Matrix life cycle (interface)
-     - Every bench run fails a beat accepted while factoring or a
-       configuration accepted while loading, and compares the drain in
-       order. ``test=errors`` sends a tile while idle.
-   * - A configuration during loading waits until a reset
+     - Every bench run fails a beat accepted while factoring, and compares
+       the drain in order. ``test=errors`` sends a tile while idle.
+   * - A configuration during loading is an error with code 8, and the
+       matrix goes on loading; one in states 3 and 4 waits until the status
+       packet has been accepted
      - Matrix life cycle (interface)
-     - ``tqr_stream_in`` (held with ``s_axis_tready`` low and freed only by
-       a reset). Not run on the engine.
+     - ``test=errors +busy`` (release 1.2), at the start, middle and end of
+       loading, back to back, behind a full record slot, in states 3 and 4,
+       with a reset at each. Release 1.1's RTL fails it with no
+       ``s_axis_tready`` within 64 cycles of the offer
+       (``make bad-bench-busy``).
    * - Trace records when enabled, records between packets, a queue of
        four behind the waiting record, no dispatch while it is full
      - Matrix life cycle (interface)
@@ -429,6 +444,18 @@ its report. Interface sections are marked as such.
      - Errors (interface)
      - ``test=errors`` (every code with recovery, and two bad packets back
        to back). ``tqr_stream_in`` (every code).
+   * - Code 8, and the order 2, 7, 8 for a configuration
+     - Errors (interface)
+     - ``test=errors +busy`` (release 1.2): malformed configurations during
+       loading give codes 2 and 7.
+   * - A bad beat waits while the record slot is full, and records not
+       yet sent are lost at a reset
+     - Output packets, Reset (interface)
+     - *Partly.* ``test=errors +busy`` holds ``m_axis_tready`` low until
+       the port stops, and fails a record found late unless the record
+       ahead of it waited and no beat went in meanwhile. It allows for
+       records lost to a reset but does not check that none of them is
+       sent later.
    * - Kernel access wins over a stream word, which waits, and
        ``s_axis_tready`` falls only with a full input buffer
      - Requests that meet (interface)
@@ -563,3 +590,20 @@ Other gaps:
   grow to 24 at most at the full update rate, and only with a new issue
   order (specification, Reflector loop). Placement needed none of the
   reserve, so no padded build was made. A tile size of 8 is not built.
+
+Gaps of the release 1.2 ECO:
+
+- Sign-off's mutant check on the ECO's patched copy (run eco-busy-1) left
+  two survivors, 100 and 105. They are the mutations that formal-1 proved
+  harmless in release 1.1 under the numbers 100 and 106 (a valid flag on
+  idle panel words, and a lost reset on the slice control's delay line);
+  the draw numbers moved because the patched input unit has more
+  expressions. The proofs were not run again on the patched copy, whose
+  change does not reach either unit.
+- The interface gives no bound for taking a waiting configuration after
+  the status packet, and none for the time a record takes to leave. The
+  patched bench allows 64 cycles for each, which are its own bounds; the
+  runs measured 3 cycles for the first.
+- The partition's sign-off runs its bench with release 1.1's top RTL
+  around the partition, since the partition and its layout did not change.
+  The ECO'd top's run is the one that runs the new test.
