@@ -15,6 +15,7 @@ third, recorded as make-signoff-3. The rows signoff-slice-9, signoff-top-10
 and own-checks-6 come from make-signoff-4, the closing run on the legal top
 grid, signoff-slice-10, signoff-top-11 and own-checks-7 from release-1.0, and
 signoff-slice-11, signoff-top-12 and own-checks-8 from release-1.1.
+eco-busy-1 and signoff-top-13 are the ECO of release 1.2 on the dev build.
 
 .. list-table::
    :header-rows: 1
@@ -433,3 +434,21 @@ signoff-slice-11, signoff-top-12 and own-checks-8 from release-1.1.
      -
      - 0 seam markers in 66 windows along the seam
      -
+   * - eco-busy-1
+     - ``tqr_engine``
+     - ECO on release 1.1's routed top: 5 gates in, 4 out, 24 nets rerouted, 0 cells moved; equal to the patched RTL
+     - +34.7 (flow's timer)
+     - 0
+     - +13.0 (flow's timer)
+     - 0 after incremental route
+     - 0 router markers
+     - 10,895.9 (own cells)
+   * - signoff-top-13
+     - ``tqr_engine``
+     - the ECO'd top, whole run with ``--record``, SIGNOFF PASS, ``frozen`` and the ECO's goals
+     - +44.5
+     - 0
+     - +12.6
+     - 0 after detailed route
+     - 0 judged markers in 225 of 1,122 windows
+     - 10,895.9 (own cells)
