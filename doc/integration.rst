@@ -8,9 +8,10 @@ places 32 copies in a column of strips, each between the NoC router row
 the chip, and the partition for timing through the hierarchy or a rebuild of
 the top.
 
-The figures below come from release-1.1 (signoff-slice-11,
-signoff-top-12 and own-checks-8, commit 547c727) and from the hand-off
-folders that release-1.1 wrote from that build.
+The figures below come from release-1.2 (signoff-slice-12,
+signoff-top-14 and own-checks-9, commit ffb2c24) and from the hand-off
+folders that release-1.2 wrote from that build, the top's from its ECO'd
+layout.
 
 Release 1.2
 -----------
@@ -144,7 +145,7 @@ partition's folder. ``make handoff`` fails on any of these:
 The timer of the reports reads setup up to 5 ps below sign-off's timer (at
 SS, and at TT for the top) and hold within 0.6 ps. The manifest gives both.
 
-.. list-table:: Worst slack in the functional mode (release-1.1)
+.. list-table:: Worst slack in the functional mode (release-1.2)
    :header-rows: 1
 
    * - Level
@@ -153,8 +154,8 @@ SS, and at TT for the top) and hold within 0.6 ps. The manifest gives both.
      - Hold at FF (ps)
      - Hold at FF, sign-off (ps)
    * - ``tqr_engine``
-     - +43.4
-     - +44.6
+     - +43.3
+     - +44.5
      - +12.6
      - +12.6
    * - ``tqr_slice``
@@ -200,7 +201,7 @@ Three classes of the top's shapes cross the south edge, between the
 partitions (x 142.938 to 513.702 um). Each meets the neighbour's mirror
 image of itself, on the same net.
 
-.. list-table:: Shapes beyond the south edge (edge check, own-checks-8)
+.. list-table:: Shapes beyond the south edge (edge check, own-checks-9)
    :header-rows: 1
 
    * - Class
@@ -259,7 +260,7 @@ beyond the south edge that meets no shape of the same net in the
 neighbour. ``make bad-seam`` shows it failing on the neighbour set in R0 and
 on the neighbour shifted by 2.6 um, which puts VSS M9 straps on VDD.
 
-.. list-table:: The seam check of release-1.1 (own-checks-8, 670 s)
+.. list-table:: The seam check of release-1.2 (own-checks-9, 636 s)
    :header-rows: 1
 
    * - Rule
@@ -553,8 +554,8 @@ scan shift. The timing views carry the clock latency as minimum and maximum
 clock tree path tables on ``clk``. The port delays of the constraints count
 from the mean arrival at the registers, and sign-off holds every port
 register within 5% of the period (55.6 ps) of that mean at each corner. In
-signoff-top-12 the farthest of the top's 800 port registers lay 32.3 ps from
-it at SS, and in signoff-slice-11 the farthest of the partition's 609 lay
+signoff-top-14 the farthest of the top's 800 port registers lay 32.3 ps from
+it at SS, and in signoff-slice-12 the farthest of the partition's 609 lay
 15.1 ps from it.
 
 .. list-table:: Clock latency (rising clock, 20 ps slew at ``clk``)
@@ -579,7 +580,7 @@ it at SS, and in signoff-slice-11 the farthest of the partition's 609 lay
      - FF
      - 156.5
      - 323.0
-     - 281.0
+     - 280.9
    * - ``tqr_slice``
      - SS
      - 156.6
@@ -623,19 +624,19 @@ assumptions:
      - Of it, SRAMs and partitions (mW)
      - Drop, VDD
      - Drop, VSS
-   * - ``tqr_engine`` (signoff-top-12)
+   * - ``tqr_engine`` (signoff-top-14)
      - 103.6
      - 88.4
      - 1.28% (8.99 mV)
      - 1.19% (8.32 mV)
-   * - ``tqr_slice`` (signoff-slice-11)
+   * - ``tqr_slice`` (signoff-slice-12)
      - 2.80
      - 0
      - 0.22% (1.57 mV)
      - 0.21% (1.50 mV)
 
 Leakage needs no activity, so it is taken from the hand-off timing sessions
-(release-1.1). The partitions' timing views carry no power, so the engine's
+(release-1.2). The partitions' timing views carry no power, so the engine's
 figure adds eight partitions to the top's.
 
 .. list-table:: Leakage
@@ -677,7 +678,7 @@ and chains 16 to 23 through the top's own flops. Hold ``scan_en`` at 1 to
 shift at up to 100 MHz and at 0 in functional operation. The clock gates take
 their test enable from ``scan_en``, so every flop shifts.
 
-.. list-table:: Chains (release-1.1)
+.. list-table:: Chains (release-1.2)
    :header-rows: 1
 
    * - Chains

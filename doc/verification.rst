@@ -579,7 +579,9 @@ Other gaps:
 - The twelve runs took 25.1 s to 32.7 s in all in the top's bench check,
   depending on the load of the machine (records bench-5 and bench-6), 27.8 s
   in the top's run of make-signoff-4 and 29.9 s in the partition's, and
-  16.9 s and 21.1 s in release-1.1, against 40 s. At the highest load seen the margin is 7 s.
+  16.9 s and 21.1 s in release-1.1, and 25.5 s (the ECO'd top, with the
+  busy phase) and 18.0 s in release-1.2, against 40 s. At the highest load
+  seen the margin is 7 s.
 - The seam check does not judge ``ACTIVE.LUP.1``, which looks 30 um for a
   tap and marks most windows of the engine alone and of the pair alike, and
   the pair of engines has no LVS. Sign-off's ``drc`` gives no window

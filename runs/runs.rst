@@ -15,7 +15,9 @@ third, recorded as make-signoff-3. The rows signoff-slice-9, signoff-top-10
 and own-checks-6 come from make-signoff-4, the closing run on the legal top
 grid, signoff-slice-10, signoff-top-11 and own-checks-7 from release-1.0, and
 signoff-slice-11, signoff-top-12 and own-checks-8 from release-1.1.
-eco-busy-1 and signoff-top-13 are the ECO of release 1.2 on the dev build.
+eco-busy-1 and signoff-top-13 are the ECO of release 1.2 on the dev build,
+and signoff-slice-12, signoff-top-14 and own-checks-9 come from
+release-1.2.
 
 .. list-table::
    :header-rows: 1
@@ -452,3 +454,30 @@ eco-busy-1 and signoff-top-13 are the ECO of release 1.2 on the dev build.
      - 0 after detailed route
      - 0 judged markers in 225 of 1,122 windows
      - 10,895.9 (own cells)
+   * - signoff-slice-12
+     - ``tqr_slice``
+     - release-1.2 from a clean checkout, SIGNOFF PASS with the release bars, ``lock`` judged
+     - +37.4
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 3,479.2
+   * - signoff-top-14
+     - ``tqr_engine``
+     - release-1.2 from a clean checkout: the ECO'd top, SIGNOFF PASS with the release bars, ``lock``, ``frozen`` and the ECO's goals judged, hand-off folders
+     - +44.5
+     - 0
+     - +12.6
+     - 0 after detailed route
+     - 0 judged markers in 225 of 1,122 windows
+     - 10,895.9 (own cells)
+   * - own-checks-9
+     - both
+     - release-1.2 on the ECO'd top: scan flush, flat timing, clock report, four-state reset, floorplan, edge and seam checks, equivalence with the patched RTL
+     - +31.7 (flat)
+     - 0 (flat)
+     - +12.6 (flat, FF)
+     -
+     - 0 seam markers in 66 windows along the seam
+     -
