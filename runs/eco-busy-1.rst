@@ -106,7 +106,7 @@ netlist is not as above:
 
 The whole stage took 12 s on 8 threads, 1.5 s of it in detailed routing.
 
-.. list-table:: Slack at the touched registers, func mode (setup at SS, hold at FF, laypnr's timer)
+.. list-table:: Slack at the touched registers, func mode (setup at SS, hold at FF, the layout program's timer)
    :header-rows: 1
 
    * - Register
