@@ -104,8 +104,11 @@ Before and after
      - 50 minutes
      - 51 minutes
 
-Not run here: ``make bad-inputs`` as a whole. Its new targets were run on
-the dev build, where each failed as it must: ``bad-bench-busy`` (no
-``s_axis_tready`` within 64 cycles of the offer), ``bad-eco-layout`` (the
-script stops on its own output) and ``bad-eco-equiv`` (``NOT-EQUIVALENT``).
-The seam's bad inputs and the other targets were last run for release 1.1.
+``make bad-inputs`` is not part of ``make signoff``. It ran whole with
+``-k`` on the dev build after the release run, on the same sources, and
+each of its 30 bad inputs failed its check with the check's own message
+(exit 0), the three of the ECO among them: the patched bench on release
+1.1's RTL (no ``s_axis_tready`` within 64 cycles of the offer), the ECO
+script on its own output, and the released netlist against the patched
+RTL (``NOT-EQUIVALENT``). The floorplan check also failed on utilization
+there, as it must.
