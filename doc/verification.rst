@@ -85,6 +85,13 @@ Unit benches
   seeds each.
 - Engine smoke test: a 1x1 and a 2x2 matrix with random gaps and stalls.
 
+In release 1.2 every unit bench also runs on the ECO's patched copy (``make
+test-units-busy``). The input port's unit bench is patched with it: a
+configuration while tiles are outstanding is dropped with code 8, a
+malformed one gives code 2, the missing tile still completes the matrix,
+and the next configuration waits until the engine is idle. On release 1.1's
+RTL the patched unit bench stalls (``make bad-units-busy``).
+
 Other checks
 ------------
 

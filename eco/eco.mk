@@ -137,3 +137,30 @@ bad-eco-equiv: $(TOP)/8_final.v $(ECO_SYNTH)/tqr_engine/1_synth.v
 	cp -r $(SLICE)/abstract $(BAD)/eco_equiv/tqr_slice/
 	$(EXPECT_FAILURE) "ECO equivalence, released netlist" "NOT-EQUIVALENT" $(BAD)/eco_equiv/check.log \
 	    env BUILD=$(BAD)/eco_equiv RTL_DIR=$(ECO_SRC)/rtl EQUIV_DIR=$(BAD)/eco_equiv/work $(EQUIV_RUN) tqr_engine final
+
+# UNIT BENCHES ON THE PATCHED COPY
+# The unit scripts run from a root that holds the patched RTL, benches and model, with the
+# project's scripts and case files linked in, so that each earlier unit test runs on the change.
+ECO_UNITS := $(ECO)/units
+.PHONY: test-units-busy
+
+test-units-busy: $(ECO_SRC)/rtl/tqr_stream_in.sv
+	rm -rf $(ECO_UNITS)
+	mkdir -p $(ECO_UNITS)/build
+	for folder in rtl tb model; do ln -s ../src/$$folder $(ECO_UNITS)/$$folder; done
+	for folder in tests tools; do ln -s $(CURDIR)/$$folder $(ECO_UNITS)/$$folder; done
+	cd $(ECO_UNITS) && tests/unit/run_fp_units.sh
+	cd $(ECO_UNITS) && tests/unit/run_slice_unit.sh
+	cd $(ECO_UNITS) && tests/unit/run_io_units.sh
+	cd $(ECO_UNITS) && tests/unit/run_engine_smoke.sh
+
+# The patched unit bench of the input port on release 1.1's RTL, which holds the configuration
+bad-inputs: bad-units-busy
+.PHONY: bad-units-busy
+bad-units-busy: $(ECO_SRC)/rtl/tqr_stream_in.sv
+	rm -rf $(BAD)/units_busy && mkdir -p $(BAD)/units_busy/root/build
+	ln -s $(CURDIR)/rtl $(BAD)/units_busy/root/rtl
+	ln -s $(abspath $(ECO_SRC))/tb $(BAD)/units_busy/root/tb
+	for folder in tests tools; do ln -s $(CURDIR)/$$folder $(BAD)/units_busy/root/$$folder; done
+	$(EXPECT_FAILURE) "unit bench of the input port on release 1.1" "stream stalled with [0-9]+ beats left" \
+	    $(BAD)/units_busy/check.log env SEEDS=1 $(BAD)/units_busy/root/tests/unit/run_io_units.sh

@@ -1,12 +1,13 @@
 # TESTS
 # The test command of the project: the model's checks, the unit benches, the bench with coverage
-# and mutants, the design and bench checks of the busy ECO on its patched copy, the bench's long
-# run, both levels through placement with their early sign-off and floorplan check, equivalence
-# of the placed netlists, the four-state reset simulation and the proofs of the mutant survivors.
+# and mutants, the design, bench and unit bench checks of the busy ECO on its patched copy, the
+# bench's long run, both levels through placement with their early sign-off and floorplan check,
+# equivalence of the placed netlists, the four-state reset simulation and the proofs of the mutant
+# survivors.
 
 .PHONY: test test-model test-units test-bench test-long equiv xprop
 
-test: test-model test-units test-bench test-long ci equiv xprop formal
+test: test-model test-units test-units-busy test-bench test-long ci equiv xprop formal
 
 test-model:
 	python3 model/test_model.py
