@@ -298,6 +298,21 @@ late when a beat went in meanwhile, and signoff-top-13 catches it in
 and the busy phase or ``test=onetile`` catches each; none of them falls on
 the three changed lines.
 
+Unit benches
+------------
+
+Release 1.1's unit bench of the input port expects a configuration during
+loading to wait with ``s_axis_tready`` low, and fails on the patched RTL
+(``configuration accepted while a matrix is active``, then ``configuration
+not held on the port with tready low``). ``eco/busy/units.patch`` changes
+its model to code 8 in the loading state and to a failure in the full
+state, and its test to a configuration and a malformed one between the
+tiles, the missing tile, and the next configuration, which waits until the
+engine is idle. ``make test-units-busy`` runs every unit bench on the
+patched copy (all pass, code 8 seen), and ``make bad-units-busy`` runs the
+patched unit bench on release 1.1's RTL, which stalls (``stream stalled
+with 68 beats left``). This came after run release-1.2.
+
 What went unchecked
 -------------------
 

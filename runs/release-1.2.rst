@@ -112,3 +112,11 @@ each of its 30 bad inputs failed its check with the check's own message
 script on its own output, and the released netlist against the patched
 RTL (``NOT-EQUIVALENT``). The floorplan check also failed on utilization
 there, as it must.
+
+After the run, the input port's unit bench of release 1.1 was found to
+expect the held configuration, so it fails on the patched RTL
+(``configuration not held on the port with tready low``). Its patched
+version and a run of every unit bench on the patched copy came in commit
+3454bcd, and the patched unit bench stalls on release 1.1's RTL as it must
+(``make bad-units-busy``). The release's sources for synthesis, layout and
+sign-off are the same in that commit, so this run stands for it.
