@@ -102,13 +102,19 @@ signoff-top-busy: $(ECO_TOP)/8_final.gds
 .PHONY: eco-equiv eco-picture
 ECO_EQUIV := $(ECO)/equiv
 
+# The proof's inputs: $(1) folder, $(2) netlist to prove, beside the patched synthesis and its
+# stages and the partition's views
+define equiv_inputs
+	rm -rf $(1)
+	mkdir -p $(1)/tqr_engine/synth $(1)/tqr_slice
+	cp $(ECO_SYNTH)/tqr_engine/1_synth.v $(1)/tqr_engine/
+	cp -r $(ECO_SYNTH)/tqr_engine/synth/stages $(1)/tqr_engine/synth/
+	cp $(2) $(1)/tqr_engine/8_final.v
+	cp -r $(SLICE)/abstract $(1)/tqr_slice/
+endef
+
 eco-equiv: $(ECO_TOP)/8_final.v $(ECO_SYNTH)/tqr_engine/1_synth.v
-	rm -rf $(ECO_EQUIV)
-	mkdir -p $(ECO_EQUIV)/tqr_engine/synth $(ECO_EQUIV)/tqr_slice
-	cp $(ECO_SYNTH)/tqr_engine/1_synth.v $(ECO_EQUIV)/tqr_engine/
-	cp -r $(ECO_SYNTH)/tqr_engine/synth/stages $(ECO_EQUIV)/tqr_engine/synth/
-	cp $(ECO_TOP)/8_final.v $(ECO_EQUIV)/tqr_engine/
-	cp -r $(SLICE)/abstract $(ECO_EQUIV)/tqr_slice/
+	$(call equiv_inputs,$(ECO_EQUIV),$(ECO_TOP)/8_final.v)
 	BUILD=$(ECO_EQUIV) RTL_DIR=$(ECO_SRC)/rtl EQUIV_DIR=$(ECO_EQUIV)/work $(EQUIV_RUN) tqr_engine final
 
 # PICTURE
@@ -130,11 +136,7 @@ bad-eco-layout: $(ECO_DATABASES)
 	    env DESIGN=tqr_engine BUILD=$(ECO_LAYOUT) ECO_BUILD=$(BAD)/eco_layout $(ECO_LAYOUT_RUN) $(ECO_SCRIPT)
 
 bad-eco-equiv: $(TOP)/8_final.v $(ECO_SYNTH)/tqr_engine/1_synth.v
-	rm -rf $(BAD)/eco_equiv && mkdir -p $(BAD)/eco_equiv/tqr_engine/synth $(BAD)/eco_equiv/tqr_slice
-	cp $(ECO_SYNTH)/tqr_engine/1_synth.v $(BAD)/eco_equiv/tqr_engine/
-	cp -r $(ECO_SYNTH)/tqr_engine/synth/stages $(BAD)/eco_equiv/tqr_engine/synth/
-	cp $(TOP)/8_final.v $(BAD)/eco_equiv/tqr_engine/
-	cp -r $(SLICE)/abstract $(BAD)/eco_equiv/tqr_slice/
+	$(call equiv_inputs,$(BAD)/eco_equiv,$(TOP)/8_final.v)
 	$(EXPECT_FAILURE) "ECO equivalence, released netlist" "NOT-EQUIVALENT" $(BAD)/eco_equiv/check.log \
 	    env BUILD=$(BAD)/eco_equiv RTL_DIR=$(ECO_SRC)/rtl EQUIV_DIR=$(BAD)/eco_equiv/work $(EQUIV_RUN) tqr_engine final
 
@@ -144,11 +146,18 @@ bad-eco-equiv: $(TOP)/8_final.v $(ECO_SYNTH)/tqr_engine/1_synth.v
 ECO_UNITS := $(ECO)/units
 .PHONY: test-units-busy
 
+# $(1) root, $(2) folder of the RTL and model, $(3) folder of the benches
+define unit_root
+	rm -rf $(1)
+	mkdir -p $(1)/build
+	ln -s $(2)/rtl $(1)/rtl
+	ln -s $(2)/model $(1)/model
+	ln -s $(3)/tb $(1)/tb
+	for folder in tests tools; do ln -s $(CURDIR)/$$folder $(1)/$$folder; done
+endef
+
 test-units-busy: $(ECO_SRC)/rtl/tqr_stream_in.sv
-	rm -rf $(ECO_UNITS)
-	mkdir -p $(ECO_UNITS)/build
-	for folder in rtl tb model; do ln -s ../src/$$folder $(ECO_UNITS)/$$folder; done
-	for folder in tests tools; do ln -s $(CURDIR)/$$folder $(ECO_UNITS)/$$folder; done
+	$(call unit_root,$(ECO_UNITS),$(abspath $(ECO_SRC)),$(abspath $(ECO_SRC)))
 	cd $(ECO_UNITS) && tests/unit/run_fp_units.sh
 	cd $(ECO_UNITS) && tests/unit/run_slice_unit.sh
 	cd $(ECO_UNITS) && tests/unit/run_io_units.sh
@@ -158,9 +167,6 @@ test-units-busy: $(ECO_SRC)/rtl/tqr_stream_in.sv
 bad-inputs: bad-units-busy
 .PHONY: bad-units-busy
 bad-units-busy: $(ECO_SRC)/rtl/tqr_stream_in.sv
-	rm -rf $(BAD)/units_busy && mkdir -p $(BAD)/units_busy/root/build
-	ln -s $(CURDIR)/rtl $(BAD)/units_busy/root/rtl
-	ln -s $(abspath $(ECO_SRC))/tb $(BAD)/units_busy/root/tb
-	for folder in tests tools; do ln -s $(CURDIR)/$$folder $(BAD)/units_busy/root/$$folder; done
+	$(call unit_root,$(BAD)/units_busy/root,$(CURDIR),$(abspath $(ECO_SRC)))
 	$(EXPECT_FAILURE) "unit bench of the input port on release 1.1" "stream stalled with [0-9]+ beats left" \
 	    $(BAD)/units_busy/check.log env SEEDS=1 $(BAD)/units_busy/root/tests/unit/run_io_units.sh

@@ -73,7 +73,7 @@ proc fanin_gates {net} {
 
 proc port_sources {net} {
     set ports {}
-    foreach gate [concat [list] [fanin_gates $net]] {
+    foreach gate [fanin_gates $net] {
         foreach input [$gate getITerms] {
             if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
             foreach bterm [[$input getNet] getBTerms] { lappend ports [$bterm getName] }
@@ -144,10 +144,14 @@ set endpoints {
     {u_stream_in.checked_error[2]$_DFF_P_} {u_stream_in.checked_error[3]$_DFF_P_}
     {u_stream_in.ready_q$_DFF_P_}
 }
+proc endpoint_pin {register} {
+    get_pins [string map {[ \\[ ] \\]} $register]/D
+}
+
 proc endpoint_slacks {label} {
     set lines {}
     foreach register $::endpoints {
-        set pin [get_pins [string map {[ \\[ ] \\]} $register]/D]
+        set pin [endpoint_pin $register]
         lappend lines [format "%-8s %-40s setup %9s ps  hold %9s ps" $label $register \
             [get_property $pin slack_max] [get_property $pin slack_min]]
     }
@@ -268,7 +272,7 @@ proc pin_middle {inst} {
         }
         foreach other $others {
             set owner [$other getInst]
-            if {$other eq "" || [$owner getPlacementStatus] eq "NONE"} continue
+            if {[$owner getPlacementStatus] eq "NONE"} continue
             lassign [$owner getLocation] owner_x owner_y
             incr x $owner_x
             incr y $owner_y
@@ -372,7 +376,7 @@ set slack_lines [concat $slack_lines [endpoint_slacks after]]
 # The changed paths must keep the margins that the flow repaired to, and the top its worst slack.
 # Where they don't, the script stops, since a repair beyond the touched nets is not an ECO.
 foreach register $endpoints {
-    set pin [get_pins [string map {[ \\[ ] \\]} $register]/D]
+    set pin [endpoint_pin $register]
     if {[get_property $pin slack_max] < $setup_margin || [get_property $pin slack_min] < $hold_margin} {
         error "ECO: $register misses the margins: setup [get_property $pin slack_max] ps, hold [get_property $pin slack_min] ps"
     }
@@ -396,7 +400,7 @@ report_checks -path_delay max -corner SS -group_path_count 20 -endpoint_path_cou
 report_checks -path_delay min -corner FF -group_path_count 20 -format full_clock_expanded > $out.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out.electrical.rpt
 foreach register $endpoints {
-    set pin [get_pins [string map {[ \\[ ] \\]} $register]/D]
+    set pin [endpoint_pin $register]
     report_checks -to $pin -path_delay max -corner SS -format full_clock_expanded >> $reports/9_busy_paths.rpt
     report_checks -to $pin -path_delay min -corner FF -format full_clock_expanded >> $reports/9_busy_paths.rpt
 }
