@@ -177,18 +177,17 @@ signoff-slice: $(SLICE)/8_final.gds
 signoff-top: $(TOP)/8_final.gds
 	$(SIGNOFF_RUN) run signoff/tqr_engine.toml --out build/signoff/top_full -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_OPTIONS)
 
-# The top is signed off in its ECO'd layout (eco/eco.mk), built from the released one. The hand-off
-# views and the project's own checks follow on the same layouts, every check even after a failure.
+# The hand-off views and the project's own checks follow on the same layouts, every check even
+# after a failure.
 signoff: signoff-slice
-	$(MAKE) signoff-top-busy
+	$(MAKE) signoff-top
 	$(MAKE) handoff
-	$(MAKE) -k own-checks-busy eco-equiv
+	$(MAKE) -k own-checks
 
 pictures: $(SLICE)/8_final.def $(TOP)/8_final.def
 	$(call run,tqr_slice,picture,STAGE=8_final $(PICTURE_RUN) flow/picture.tcl)
 	$(call run,tqr_engine,picture,STAGE=8_final $(PICTURE_RUN) flow/picture.tcl)
 	cp $(TOP)/reports/floorplan.png doc/floorplan.png
-	$(MAKE) eco-picture
 
 # Continuous integration: both levels through placement, their early sign-off and the floorplan check
 ci: slice-report top-report check-floorplan slice-early top-early
@@ -212,8 +211,6 @@ $(TOP_VIEWS) &: $(TOP)/views.stamp
 
 top-abstract: $(TOP_VIEWS)
 
-include eco/eco.mk
-
 # HAND-OFF
 # One folder a level with every view an integrator needs, taken only from a passing sign-off run
 # on the current layout: the run's own netlist and parasitics, the layout's GDS, LEF and Liberty,
@@ -224,11 +221,7 @@ HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_THREADS ?= 3
 HANDOFF_SLICE_RUN ?= build/signoff/slice_full
-
-# The top is handed off from its ECO'd layout. Release 1.1's top still can be, with
-# HANDOFF_TOP=build/flow/tqr_engine HANDOFF_TOP_RUN=build/signoff/top_full.
-HANDOFF_TOP       ?= $(ECO_TOP)
-HANDOFF_TOP_RUN   ?= build/signoff/top_busy
+HANDOFF_TOP_RUN   ?= build/signoff/top_full
 
 # One session a step: $(1) design, $(2) log name, $(3) script, with SIGNOFF_MODE and CORNER from the shell
 handoff_step = DESIGN=$(1) HANDOFF=$(HANDOFF) THREADS=$(HANDOFF_THREADS) $(HANDOFF_RUN) $(3) \
@@ -262,7 +255,7 @@ handoff-$(1): $(2)/8_final.gds $(2)/abstract/$(1).lef $(foreach corner,$(HANDOFF
 endef
 
 $(eval $(call handoff_level,tqr_slice,$(SLICE),$(HANDOFF_SLICE_RUN)))
-$(eval $(call handoff_level,tqr_engine,$(HANDOFF_TOP),$(HANDOFF_TOP_RUN),--sources $(ECO_SRC)))
+$(eval $(call handoff_level,tqr_engine,$(TOP),$(HANDOFF_TOP_RUN)))
 
 # The top's folder takes the partition's Liberty and scan chains from the partition's folder.
 handoff-tqr_engine: handoff-tqr_slice

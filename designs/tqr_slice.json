@@ -44,7 +44,7 @@
       "+test=reverse",
       "+test=upper",
       "+test=edge",
-      "+test=errors",
+      "+test=errors +busy",
       "+test=onetile",
       "+test=backpressure +seed=1",
       "+test=reset_in",

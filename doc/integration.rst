@@ -37,16 +37,13 @@ the chip this means:
   send the configuration again after the status packet.
 
 The change was made as an ECO on release 1.1's routed top, so that the rest
-of the layout is the signed-off one. ``make`` builds release 1.1's levels
-with their own scripts, then applies the ECO: it patches a copy of the RTL,
-bench, model and cases (``eco/busy/*.patch``, into
-``build/eco/busy/src/``), synthesizes that copy with the same script,
-and runs ``eco/busy/layout.tcl`` on the top's final database. The script
-adds five gates, removes four, reroutes the 24 nets whose pins changed, and
-moves no cell. Its outputs stand in ``build/eco/busy/layout/tqr_engine/``
-under the final stage's names, beside a link to the partition. ``make
-signoff`` signs off the partition and the ECO'd top, hands off from the
-ECO'd top and runs the own checks there. Run eco-busy-1 records the ECO.
+of the layout stayed the signed-off one. At release 1.2's commit, ``make``
+builds release 1.1's levels with their own scripts and then applies the
+ECO: a patched copy of the sources, its synthesis with the same script, and
+``eco/busy/layout.tcl`` on the top's final database, which adds five gates,
+removes four, reroutes the 24 nets whose pins changed, and moves no cell
+(run eco-busy-1). Later releases carry the change in their sources, so
+their top is synthesized and laid out with it.
 
 Hand-off folders
 ----------------

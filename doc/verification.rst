@@ -54,10 +54,8 @@ Testbench runs
    * - ``test=tall``
      - A 64x1 matrix, trace on, that fills every tile position and every reflector bank word. Random tiles stand at indices 0, 16, 32, 48 and 63 and the rest are zero, so that most TSQRTs are short. The output stalls for the first 15,000 cycles, so the trace queue fills and holds back a dispatch. About 80,000 cycles, so it runs outside the sign-off bench (``make test-long``)
 
-The runs of release 1.2 are the same twelve, on the ECO's patched copy of
-the RTL, bench, model and cases (sign-off configuration
-``signoff/tqr_engine_busy.toml``), with the errors run extended by
-``+busy``. The patched bench also holds every run to two bounds of its
+Since release 1.2 the errors run is extended by ``+busy``, at both levels.
+The bench also holds every run to two bounds of its
 own: a header on the port of an idle or loading engine is taken within 64
 cycles, and an error record leaves within 64 cycles of its beat, counting
 only cycles with ``m_axis_tready`` high. It matches each record to its own
@@ -85,12 +83,12 @@ Unit benches
   seeds each.
 - Engine smoke test: a 1x1 and a 2x2 matrix with random gaps and stalls.
 
-In release 1.2 every unit bench also runs on the ECO's patched copy (``make
-test-units-busy``). The input port's unit bench is patched with it: a
+The input port's unit bench checks the behaviour of release 1.2: a
 configuration while tiles are outstanding is dropped with code 8, a
 malformed one gives code 2, the missing tile still completes the matrix,
-and the next configuration waits until the engine is idle. On release 1.1's
-RTL the patched unit bench stalls (``make bad-units-busy``).
+and the next configuration waits until the engine is idle. With the input
+port of release 1.1, which held such a configuration, the unit bench
+stalls and the errors run fails (``make bad-bench-busy``).
 
 Other checks
 ------------
@@ -522,8 +520,8 @@ design and the mutated copy from one arbitrary shared state, with every
 reset held for the specification's minimum of 4 cycles, ``scan_en`` low and
 all other inputs free (run formal-1, ``make formal``):
 
-- mutant 106 at the top, a lost reset on the slice control's operation
-  delay line, is proved to change no output of the partition;
+- mutant 105 at the top (106 before release 1.2's input port change), a
+  lost reset on the slice control's operation delay line, is proved to change no output of the partition;
 - mutant 100 at the top, a valid flag raised on idle panel words, is
   proved on the sequencer to differ only in a control valid with operation
   code 0, and on the partition to change no output with such a valid. That
@@ -542,7 +540,10 @@ all other inputs free (run formal-1, ``make formal``):
   reading them, which is unproved.
 
 Each proof was seen to end in a counterexample on a bad input
-(``make bad-formal``). The equivalence checker was tried on mutant 106 in
+(``make bad-formal``). With release 1.2's input port in the RTL, the
+default draw numbers the delay line's survivor 105, and the four proofs
+passed again on these sources (``make formal``, 4 to 78 s each). The
+equivalence checker was tried on mutant 106 of release 1.1 in
 its sequential mode and gave no answer within 300 s.
 
 The review draws with other seeds (review-1, bench-5) left these survivors
@@ -600,19 +601,10 @@ Other gaps:
   order (specification, Reflector loop). Placement needed none of the
   reserve, so no padded build was made. A tile size of 8 is not built.
 
-Gaps of the release 1.2 ECO:
+Gaps of release 1.2's change:
 
-- Sign-off's mutant check on the ECO's patched copy (run eco-busy-1) left
-  two survivors, 100 and 105. They are the mutations that formal-1 proved
-  harmless in release 1.1 under the numbers 100 and 106 (a valid flag on
-  idle panel words, and a lost reset on the slice control's delay line);
-  the draw numbers moved because the patched input unit has more
-  expressions. The proofs were not run again on the patched copy, whose
-  change does not reach either unit.
 - The interface gives no bound for taking a waiting configuration after
   the status packet, and none for the time a record takes to leave. The
-  patched bench allows 64 cycles for each, which are its own bounds; the
+  bench allows 64 cycles for each, which are its own bounds; the
   runs measured 3 cycles for the first.
-- The partition's sign-off runs its bench with release 1.1's top RTL
-  around the partition, since the partition and its layout did not change.
-  The ECO'd top's run is the one that runs the new test.
+

@@ -55,7 +55,7 @@ foreach {net_name shift} [list VDD 0.0 VSS [expr {$bump_pitch / 2}]] {
 }
 
 # SIGN-OFF CONFIGURATION
-set config signoff/$design.toml
+set config signoff/${design}_layout.toml
 set file [open $config]
 set text [read $file]
 close $file

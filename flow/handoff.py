@@ -36,16 +36,13 @@ def changed_inputs(report):
 # GATE
 # The views are taken only from a passing run on the current layout. A layout or constraint that
 # changed since the run fails the gate, while other sources that changed are only listed in the
-# manifest, because the views do not depend on them. A patched copy of the sources (--sources)
-# lies under build/ but counts as sources.
+# manifest, because the views do not depend on them.
 def gate(args):
     report = load_run(args.run)
     if report.get("verdict") != "PASS":
         sys.exit(f"handoff: the sign-off verdict in {args.run} is {report.get('verdict')}, not PASS")
     changed = changed_inputs(report)
-    copies = tuple(os.path.join(os.path.normpath(folder), "") for folder in args.sources)
-    binding = [path for path in changed
-               if path.startswith(("build/", "constraints/")) and not path.startswith(copies)]
+    binding = [path for path in changed if path.startswith(("build/", "constraints/"))]
     if binding:
         sys.exit(f"handoff: {args.run} judged other versions of {', '.join(binding)}; run make signoff")
     print(f"handoff: {args.run} passed on the current layout ({len(report['inputs'])} inputs unchanged"
@@ -128,7 +125,6 @@ parser = argparse.ArgumentParser(description="Gate and manifest of a level's han
 commands = parser.add_subparsers(dest="command", required=True)
 gate_command = commands.add_parser("gate")
 gate_command.add_argument("run")
-gate_command.add_argument("--sources", action="append", default=[], help="folder of a patched copy of the sources")
 gate_command.set_defaults(handler=gate)
 manifest_command = commands.add_parser("manifest")
 manifest_command.add_argument("design")

@@ -345,6 +345,64 @@ def errors():
     return case
 
 
+def busy():
+    # Configurations that meet a loading matrix. The bench drives each matrix with its own timing
+    # and resets once inside each, so the order of the matrices and of their packets is fixed:
+    # - matrix 0, a configuration in the cycle after the one that starts the matrix
+    # - matrix 1, configurations back to back between its tiles, with the malformed ones (code 2,
+    #   also without tlast) and a well-formed one without tlast (code 7), which outrank code 8
+    # - matrix 2, a configuration before its last tile, and matrix 3's in the cycle after that
+    #   tile's last beat, which waits while matrix 2 factors
+    # - matrix 3, a malformed configuration, one without tlast and matrix 4's, all offered while
+    #   it drains
+    # - matrix 4, four configurations while m_axis_tready is held low, so that a record waits
+    #   and the error record slot fills
+    case = Case("busy", 9)
+    none = (False, False, False)
+
+    def busy_config(rows, cols, trace=False):
+        case.bad_packet(tm.CODE_BUSY, tm.config_packet(rows, cols, trace))
+
+    # The beat dropped after the header looks like a valid configuration.
+    def without_tlast(rows, cols):
+        return [(0, tm.config_packet(rows, cols)[0][1])] + tm.config_packet(1, 1)
+
+    case.start("configuration first", 1, 2, mixed_tiles(case, 1, 2), trace=True)
+    busy_config(2, 3, True)
+    case.send(0, 0)
+    case.send(0, 1)
+    case.finish(none)
+
+    case.start("configurations between tiles", 1, 2, mixed_tiles(case, 1, 2))
+    case.send(0, 1)
+    busy_config(4, 4, True)
+    busy_config(1, 2)
+    case.bad_packet(tm.CODE_CONFIG, tm.config_packet(9, 8))
+    case.bad_packet(tm.CODE_CONFIG, without_tlast(65, 1))
+    case.bad_packet(tm.CODE_LONG, without_tlast(3, 1))
+    case.send(0, 0)
+    case.finish(none)
+
+    case.start("configuration before the last tile", 1, 2, mixed_tiles(case, 1, 2), trace=True)
+    case.send(0, 1)
+    busy_config(1, 1)
+    case.send(0, 0)
+    case.finish(none)
+
+    case.matrix("drained under waiting configurations", 1, 1, mixed_tiles(case, 1, 1), flags=none)
+    case.bad_packet(tm.CODE_CONFIG, tm.config_packet(0, 5))
+    case.bad_packet(tm.CODE_LONG, without_tlast(2, 2))
+
+    case.start("record slot full", 1, 2, mixed_tiles(case, 1, 2))
+    case.send(0, 0)
+    for size in (1, 2, 3, 5):
+        busy_config(size, size)
+    case.send(0, 1)
+    case.finish(none)
+    case.notes = ", error codes in order: 8 8 8 2 2 7 8 2 7 8 8 8 8"
+    return case
+
+
 def onetile():
     case = Case("onetile", 5)
     case.matrix("random", 1, 1, mixed_tiles(case, 1, 1), flags=(False, False, False))
@@ -386,7 +444,7 @@ def upper():
 
 def main():
     start = time.time()
-    for build in (workload, reverse, edge, errors, onetile, dense, tall, upper):
+    for build in (workload, reverse, edge, errors, onetile, dense, tall, upper, busy):
         build().write()
     print("%.1f s" % (time.time() - start))
 

@@ -29,6 +29,7 @@ CODE_INDEX = 4
 CODE_DUPLICATE = 5
 CODE_SHORT = 6
 CODE_LONG = 7
+CODE_BUSY = 8
 
 RANGE_LOW = 0x20000000  # 2^-63
 RANGE_HIGH = 0x5C800000  # 2^58
@@ -544,6 +545,9 @@ class Engine:
                 self.error(CODE_LONG, header)
                 self.dropping = True
                 return
+            if self.matrix is not None:
+                self.error(CODE_BUSY, header)
+                return
             rows, cols = bits(header, 4, 7), bits(header, 11, 7)
             self.matrix = (rows, cols, bits(header, 18, 1))
             self.received = {}
@@ -565,8 +569,6 @@ class Engine:
 
     def header_problem(self, packet_type, header):
         if packet_type == CONFIG_TYPE:
-            if self.matrix is not None:
-                raise ValueError("configuration while a matrix is loading would stall the stream")
             rows, cols = bits(header, 4, 7), bits(header, 11, 7)
             if not (rows >= 1 and cols >= 1 and rows * cols <= MAX_TILES):
                 return CODE_CONFIG

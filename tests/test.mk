@@ -1,13 +1,12 @@
 # TESTS
 # The test command of the project: the model's checks, the unit benches, the bench with coverage
-# and mutants, the design, bench and unit bench checks of the busy ECO on its patched copy, the
-# bench's long run, both levels through placement with their early sign-off and floorplan check,
+# and mutants, the bench's long run, both levels through placement with their early sign-off and floorplan check,
 # equivalence of the placed netlists, the four-state reset simulation and the proofs of the mutant
 # survivors.
 
 .PHONY: test test-model test-units test-bench test-long equiv xprop
 
-test: test-model test-units test-units-busy test-bench test-long ci equiv xprop formal
+test: test-model test-units test-bench test-long ci equiv xprop formal
 
 test-model:
 	python3 model/test_model.py
@@ -21,10 +20,11 @@ test-units:
 # Sign-off's function checks on the sources; a miss listed in tb/pending leaves the verdict open.
 # The goals are judged in the whole runs only, since the die-area goal needs a layout. Here the
 # bench itself fails on any loop or kernel latency other than the specification's.
-test-bench: eco-source
+test-bench:
 	$(SIGNOFF_RUN) run signoff/tqr_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/test_engine
 	$(SIGNOFF_RUN) run signoff/tqr_slice.toml --only lock,design,bench -j 4 --out build/signoff/test_slice
-	$(SIGNOFF_RUN) run signoff/tqr_engine_busy.toml --only lock,design,bench -j 4 --out build/signoff/test_busy
+	$(SIGNOFF_RUN) run signoff/tqr_engine_1000.toml --only lock,design,bench -j 4 --out build/signoff/test_engine_1000
+	$(SIGNOFF_RUN) run signoff/tqr_slice_1000.toml --only lock,design,bench -j 4 --out build/signoff/test_slice_1000
 
 # Testbench runs too long for the sign-off bench's time budget
 test-long:
@@ -37,14 +37,10 @@ xprop:
 	$(XPROP_RUN)
 
 # OWN CHECKS OF THE ROUTED LEVELS
-# make signoff runs them on the ECO'd top after the command, on the same layouts. Each set reads
-# the levels in one folder and writes its reports and logs in another. make own-checks reads and
-# writes BUILD. make own-checks-busy reads the ECO'd top with the released partition linked beside
-# it, and writes to build/eco/busy/checks.
-ECO_CHECKS := $(ECO)/checks
+# make signoff runs them after the command, on the same layouts. Each set reads the levels in one
+# folder and writes its reports and logs in another.
 
-# Files that a set reads, made first only in BUILD. The ECO'd top's checks make nothing and read
-# the layout that eco-gds left, so that no stage of the release runs again.
+# Files that a set reads, made first only in BUILD
 # $(1) folder of the levels, $(2) files
 check_inputs = $(if $(filter $(BUILD),$(1)),$(addprefix $(1)/,$(2)))
 
@@ -107,7 +103,6 @@ clock-report$(1): $(call check_inputs,$(2),tqr_slice/8_final.spef tqr_engine/8_f
 endef
 
 $(eval $(call own_checks,,$(BUILD),$(BUILD),top_full))
-$(eval $(call own_checks,-busy,$(ECO_LAYOUT),$(ECO_CHECKS),top_busy))
 
 # OWN CHECKS ON BAD INPUTS
 # Each own check of the routed levels runs once on a bad input made from the real results, and
@@ -164,13 +159,20 @@ bad-bench:
 	$(EXPECT_FAILURE) "bench, zero test of the scale multiplier" "matrix 17, result tile [(]0,0[)], beat [0-9]+ differs" $(BAD)/bench/scale.log \
 	    env RTL_DIR=$(BAD)/bench/rtl_scale BENCH_DIR=$(BAD)/bench/out_scale tests/bench/run_bench.sh edge
 
-# The busy ECO's patched bench on release 1.1's RTL, which holds a configuration on the port
-# while a matrix loads
-bad-bench-busy: eco-source
-	$(EXPECT_FAILURE) "bench of the busy ECO on release 1.1" \
+# An input port that holds a configuration on the port while a matrix loads, as release 1.1 did,
+# under the bench's errors run and the input port's unit bench
+bad-bench-busy:
+	rm -rf $(BAD)/bench_busy && mkdir -p $(BAD)/bench_busy/root
+	cp -r rtl $(BAD)/bench_busy/rtl
+	patch -d $(BAD)/bench_busy -p1 --quiet --no-backup-if-mismatch < tests/bad_inputs/hold_configuration.patch
+	$(EXPECT_FAILURE) "bench, configuration while loading" \
 	    "configuration [0-9a-f]+ offered at cycle [0-9]+ while matrix [0-9]+ is loading: no s_axis_tready within [0-9]+ cycles" \
 	    $(BAD)/bench_busy/busy.log \
-	    env TB_DIR=$(ECO_SRC)/tb BENCH_DIR=$(BAD)/bench_busy/out tests/bench/run_bench.sh errors +busy +cases=$(ECO_SRC)/tests/cases/
+	    env RTL_DIR=$(BAD)/bench_busy/rtl BENCH_DIR=$(BAD)/bench_busy/out tests/bench/run_bench.sh errors +busy
+	ln -s $(abspath $(BAD)/bench_busy/rtl) $(BAD)/bench_busy/root/rtl
+	for folder in tb model tests tools; do ln -s $(CURDIR)/$$folder $(BAD)/bench_busy/root/$$folder; done
+	$(EXPECT_FAILURE) "unit bench of the input port, configuration while loading" "stream stalled with [0-9]+ beats left" \
+	    $(BAD)/bench_busy/units.log env SEEDS=1 $(BAD)/bench_busy/root/tests/unit/run_io_units.sh
 
 # A partition netlist whose first scan flop has its clock pin tied low
 bad-scan: $(SLICE)/8_final.v
@@ -236,10 +238,10 @@ bad-seam: $(TOP)/8_final.gds $(TOP)/8_final.def
 	    $(SEAM) --out $(BAD)/seam/shift --shift 2.6
 
 # FORMAL
-# Proofs on the units that mutants 106 and 100 of sign-off's mutant check change no output, and
+# Proofs on the units that mutants 105 and 100 of sign-off's mutant check change no output, and
 # that mutant 98 changes the partition's partial port only during a reset and the five cycles
 # after it. The miters m98_partition and m90_partition are not proofs and are run by hand.
-FORMAL_PROOFS := m106 m100_sequencer m100_slice m98_window
+FORMAL_PROOFS := m105 m100_sequencer m100_slice m98_window
 .PHONY: formal bad-formal
 
 formal: $(addprefix formal-,$(FORMAL_PROOFS))
@@ -251,8 +253,8 @@ formal-%:
 # copy see an operation the design does not, or with a window one cycle too short, must end in
 # a counterexample.
 bad-formal:
-	$(EXPECT_FAILURE) "formal, delay line bit" "counterexample" $(BAD)/formal/m106_bad.log \
-	    tests/formal/run_proof.sh m106_bad
+	$(EXPECT_FAILURE) "formal, delay line bit" "counterexample" $(BAD)/formal/m105_bad.log \
+	    tests/formal/run_proof.sh m105_bad
 	$(EXPECT_FAILURE) "formal, panel ALPHA column" "counterexample" $(BAD)/formal/m100_sequencer_bad.log \
 	    tests/formal/run_proof.sh m100_sequencer_bad
 	$(EXPECT_FAILURE) "formal, valid on a DOT" "counterexample" $(BAD)/formal/m100_slice_bad.log \

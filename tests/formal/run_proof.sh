@@ -21,9 +21,9 @@ region=()
 share=()
 cut=()
 case $name in
-    m106|m106_bad)
+    m105|m105_bad)
         unit=tqr_slice; files=$slice_files; miter=slice_miter
-        patch=mutants/m106.patch; [ "$name" = m106_bad ] && patch=bad/delay_bit.patch
+        patch=mutants/m105.patch; [ "$name" = m105_bad ] && patch=bad/delay_bit.patch
         region=(u_control.delay_stage 'g_delay*'); share=(adder_a adder_b); cut=(top_word product) ;;
     m100_sequencer|m100_sequencer_bad)
         unit=tqr_sequencer; files=$sequencer_files; miter=sequencer_miter

@@ -1,30 +1,11 @@
-include = "signoff/tqr_engine.limits.toml"
-name = "tqr_engine-busy"
-design = "eco/busy/design.json"
-
 # Tool time-outs scale with the top's size: its layout holds eight partitions as well.
 patience = 3
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tqr_engine.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tqr_engine.sdc"]
 
 [[macro]]
 name = "fakeram7_256x256"
 
 [[macro]]
 name = "fakeram_256x128"
-
-[[macro]]
-name = "tqr_slice"
-lef = "build/flow/tqr_slice/abstract/tqr_slice.lef"
-gds = "build/flow/tqr_slice/8_final.gds"
-report = "build/signoff/slice_full/report.json"
-lib = { slow = "build/flow/tqr_slice/abstract/tqr_slice_SS.lib", typical = "build/flow/tqr_slice/abstract/tqr_slice_TT.lib", fast = "build/flow/tqr_slice/abstract/tqr_slice_FF.lib" }
 
 # Mux-D scan flops are swapped in after the floorplan and stitched by location after placement.
 [[inserted]]
@@ -745,54 +726,6 @@ sources.VSS = [
 # END OF SUPPLY SOURCES
 
 [files]
-synth = "build/eco/busy/flow/tqr_engine/1_synth.v"
-def = "build/eco/busy/layout/tqr_engine/8_final.def"
-gds = "build/eco/busy/layout/tqr_engine/8_final.gds"
-
-# FROZEN LAYOUT
-# The ECO starts from release 1.1's routed top and may change only the header check's cone, the
-# port ready's allowance term and the wires of the nets that these gates touch. Base layers are not
-# kept: the new gates take sites where fill cells stood, so this is not a metal-only change.
-[frozen]
-start = "build/flow/tqr_engine/8_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist", "logic"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9",
-          "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-except = [
-    # Gates of the change: the five new ones, the header allowance gate (AO32) with its type decode
-    # (OR4, INV) that it leaves unused, the tie cell that fed checked_error[3], and the gate that
-    # now takes the allowance from matrix_state[1]
-    "eco_*", "_066620_", "_056655_", "_055546_", "_086606_", "_085078_",
-    # The two registers whose next state changes
-    "u_stream_in.checked_error[3]$_DFF_P_", "u_stream_in.checked_error[3]", "u_stream_in.ready_q",
-    # Nets that gained or lost a pin, rerouted: the registers' outputs and D nets that the new
-    # gates read, the reset branch, the port's type bits and valid, the state buffers, and the
-    # nets of the removed gates
-    "_003725_", "_003981_", "_010565_", "_010566_", "_010605_", "_047126_", "_047127_", "_047129_",
-    "_050204_", "net11789", "net13200", "net13311", "net13378", "net13389", "net13457", "net33796",
-    "net33797", "_020497_", "_021606_", "_031134_",
-]
-reason = "the configuration-while-loading change: new and removed gates, the two registers whose next state changes, and the wires of the nets whose pins changed"
-
-# ECO TARGETS
-# From the ECO's plan: five gates in, four out, no cell of the released layout moved or resized,
-# and 24 nets with new wiring (21 kept, 3 removed).
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 5
-
-[[goal]]
-figure = "cells_removed"
-max = 4
-
-[[goal]]
-figure = "nets_rerouted"
-max = 24
+synth = "build/flow/tqr_engine/1_synth.v"
+def = "build/flow/tqr_engine/8_final.def"
+gds = "build/flow/tqr_engine/8_final.gds"
