@@ -12,7 +12,6 @@ GROUTE_RUN     = laypnr -exit
 ROUTE_RUN      = laypnr -exit
 ECO_RUN        = laypnr -exit
 FINAL_RUN      = laypnr -exit
-ECO_LAYOUT_RUN = laypnr -exit
 VIEWS_RUN      = laypnr -exit
 CHECK_RUN      = laypnr -exit
 GDS_RUN        = tclsh
@@ -25,6 +24,7 @@ EQUIV_RUN      = tools/eqcheck.sh
 XPROP_RUN      = tools/xprop.sh
 FLAT_RUN       = laypnr -exit
 CLOCK_RUN      = laypnr -exit
+CLASS_RUN      = laypnr -exit
 
 # HOOKS
 export CTS_HOOK = tools/hooks/cts_options.tcl
