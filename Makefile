@@ -161,6 +161,21 @@ check-floorplan: $(SLICE)/4_place.odb $(TOP)/4_place.odb
 	$(call run,tqr_engine,check_floorplan,STAGE=4_place $(CHECK_RUN) flow/check_floorplan.tcl)
 	@grep -h "^check" $(SLICE)/logs/check_floorplan.log $(TOP)/logs/check_floorplan.log
 
+# SETUP ENDPOINTS BY UNIT
+# Endpoints below CLASS_BELOW_PS of setup slack at SS in the functional mode, grouped by unit, on
+# each level's netlist and parasitics from its last whole sign-off run, at the flow's period or at
+# CLOCK_PERIOD_PS
+CLASS_BELOW_PS ?= 0
+path_classes = $(call run,$(1),path_classes,CORNER=SS SIGNOFF_MODE=func BELOW_PS=$(CLASS_BELOW_PS) \
+    NETLIST=build/signoff/$(2)/layout/final.v SPEF=build/signoff/$(2)/parasitics/SS.spef \
+    CLASS_REPORT=$(BUILD)/$(1)/reports/path_classes.rpt $(CLASS_RUN) flow/path_classes.tcl)
+
+.PHONY: path-classes
+path-classes:
+	$(call path_classes,tqr_slice,slice_full)
+	$(call path_classes,tqr_engine,top_full)
+	@cat $(SLICE)/reports/path_classes.rpt $(TOP)/reports/path_classes.rpt
+
 # SIGN-OFF
 # One whole run at a time, the partition first: the top's levels check needs its verdict.
 # Parallel jobs of the two runs: the top's drc judges 1,122 windows and needs about ten jobs to

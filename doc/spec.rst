@@ -675,6 +675,215 @@ is D + 1 = 4 cycles. ``s_axis_tready`` and ``m_axis_tvalid`` are gated by the
 pin register, so both fall one cycle after ``rst_n`` is sampled low. The
 engine has one clock domain, so there is no reset of one domain alone.
 
+Speed grades
+------------
+
+The engine comes in two grades that share one layout per level: 900 MHz,
+the clock of the requirements, and 1000 MHz, a faster bin for the same
+column. Function, outline, pins and every cycle count stay as above, so
+the bench's latency table holds for both. Each level is laid out at 1.000
+ns and signed off twice, against the 1000 MHz limits (``tqr_slice_1000``,
+``tqr_engine_1000``) and against the 900 MHz ones (``tqr_slice``,
+``tqr_engine``). Only the compute clock's period and the SRAM power that the
+drop analysis assumes (5.56 mW a tile bank, 3.33 mW for the reflector bank)
+differ. The constraints take the period from ``CLOCK_PERIOD_PS``: the flow
+runs at 1000 ps, and each sign-off configuration names its own.
+
+Starting point
+~~~~~~~~~~~~~~
+
+We timed release 1.2's routed layouts at 1.000 ns (SS, functional mode,
+sign-off's extracted parasitics, ``flow/path_classes.tcl``). The layout
+program's timer reads 4 to 5 ps below sign-off's on these netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Class
+     - Endpoints below 0
+     - Worst (ps)
+     - Worst path
+   * - partition
+     - ``u_fma0``, ``u_fma1``
+     - 136, 140
+     - -78.7
+     - stage 2 sum into stage 3's leading-zero count; operand register into the stage 1 product
+   * - partition
+     - ``u_pair_adder``
+     - 47
+     - -78.0
+     - stage 1 aligned operand into the result
+   * - partition
+     - operand registers
+     - 10
+     - -19.0
+     - reflector index into the operand select
+   * - top
+     - ``u_reduce``
+     - 39
+     - -66.6
+     - tree level 1 result into level 2's stage 1
+   * - top
+     - ``u_stream_in``, feeders
+     - 28, 10
+     - -37.3
+     - a partition's ``bank_wr_valid`` into the write words
+   * - top
+     - ``u_stream_out``
+     - 23
+     - -23.3
+     - ``m_axis_tready`` into ``out_valid``
+   * - top
+     - partition inputs
+     - 2
+     - -21.9
+     - the sequencer's west control into ``ctl_refl``
+   * - top
+     - ``u_scalar``
+     - 9
+     - -16.8
+     - square root and divide state into the residual
+
+That is 333 endpoints in the partition and 111 at the top.
+``m_axis_tready`` is timed with the 40% budget of the reset and scan ports
+(400 ps at 1.000 ns), not the stream's fixed 440 ps, because the limits
+give 440 ps only to the stream's data direction. No SRAM pin and no stream
+data port comes within 50 ps of failing.
+
+Release 1.2's partition is 87% RVT cells, because synthesis and repair
+needed no more at 1.111 ns. The same placed and routed partition, timed
+with every RVT cell swapped to its LVT twin, leaves 56 endpoints below zero
+(worst -47.5 ps, FMA stage 1), and with every cell in SLVT none. Most of
+the partition's miss is therefore the threshold mix, and LVT is not
+restricted.
+
+Budgets at 1.000 ns
+~~~~~~~~~~~~~~~~~~~
+
+A register-to-register path has 1000 ps less 33 ps of setup uncertainty,
+the capture flop's setup (15 to 25 ps at SS) and 5% late derate on the
+path. Port paths count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside
+     - Left inside
+     - Release 1.2 at 1.000 ns
+   * - Stream inputs to the skid register
+     - 440 ps
+     - 527 ps, less setup and up to 50 ps of late clock at the register
+     - over +50 ps
+   * - Stream output registers to the pins
+     - 440 ps
+     - 527 ps, less clock-to-output and up to 50 ps of early clock
+     - +57.8 ps (``m_axis_tdata``)
+   * - ``m_axis_tready`` into the output stage
+     - 400 ps (40%)
+     - 567 ps, less setup and skew, for the pin buffer, the 19-load buffer chain and the next state of ``out_valid``
+     - -23.3 ps
+   * - SRAM read to feeder register
+     - none
+     - 967 ps, less 240 ps of clock to output (218 ps typical, 10% late derate) and setup
+     - over +50 ps
+   * - Feeder word across the center to a partition input
+     - 550 ps (55%)
+     - partition input register
+     - met inside; top side measured 213 to 243 ps at 1.111 ns
+   * - Partition output to feeder or tree (``bank_wr_*``, ``part_*``)
+     - 550 ps, 450 ps
+     - partition output register
+     - the top's side misses by 37 ps at the stream input's write select
+
+The SRAM figures rest on the typical-only model of ``fakeram7_256x256``
+and ``fakeram_256x128`` and are estimates.
+
+The partition's port shares stay as the partition budgets give them (55%
+for bank words and control, 45% for the broadcast and the partials). At
+1.000 ns they leave 550 and 450 ps outside against top-side delays of 91 to
+243 ps, so each side still keeps twice its estimate. Hold at the ports
+counts from 0 ps outside at every corner and does not change with the
+period.
+
+Plan by class
+~~~~~~~~~~~~~
+
+No fix adds a stage to a path that the bench times. Logic may move between
+existing stages, be restructured, duplicated or resized.
+
+- Partition FMAs and pair adder, and the tree's adders at the top (the same
+  adder). The threshold mix first: the partition's flow times at 1.000 ns
+  and its repair swaps cells to LVT where paths need it. SLVT stays out of
+  the partition unless a routed trial misses. Beyond that, retiming inside
+  the FMA (the leading-zero count can start on stage 2's carry-save form)
+  and inside the adder's alignment stage.
+- Operand registers. The reflector index selects among 16 words of the row
+  file. Sizing and LVT; the select can be decoded one cycle earlier from the
+  partition's input register, which keeps the cycle count.
+- Tree level 1 into level 2. The level-2 adders sit between their two
+  level-1 inputs at the center's edge, so the miss is the alignment logic
+  after the wire. Placement keeps the adders of one level together. SLVT may
+  go on the level-2 stage-1 cones. Retiming the exponent compare into the
+  level-1 result stage is the fallback.
+- Partition write valid into the stream input and feeders. The valid
+  arrives from the far partitions after 223 um of wire and then drives the
+  write select of 256 bits. The select is restructured so that the valid
+  only picks between words that are already selected, and its wire gets a
+  buffer chain of its own.
+- ``m_axis_tready``. Its fan-out is split: the output stage's registers
+  take the next state for ready low and high from logic that does not
+  depend on the port, and ``m_axis_tready`` selects between them at the
+  registers. The port's behaviour stays as *Yser-TQR interface*, Output
+  stream, gives it.
+- The sequencer's west control into ``ctl_refl``, and the scalar unit.
+  Sizing and placement first; the control already leaves a register.
+- The broadcast across the center already has a stage of its own in the
+  edge channel (loop table, 2 cycles), so the loop keeps 20 cycles.
+
+A class that three different, well-founded attempts leave short of 1000
+MHz is listed as open with its best figure, its cause and the cycles that a
+fix would cost.
+
+Clock tree
+~~~~~~~~~~
+
+Release 1.2's trees at SS: the partition's insertion is 198 ps with 29.6 ps
+of skew and its port registers lie within 15.1 ps of their mean; the top's
+own registers see 460 ps with 82 ps of skew, and its port registers lie
+within 32.4 ps of their mean. At 1.000 ns the port registers must stay
+within 50 ps (5%), so the top keeps 17.6 ps in hand. The skew bound of the
+tree builder stays at 30 ps. Insertion delay costs no cycle time on
+register-to-register paths, and at the stream ports it moves the mean
+against which both sides count, so the tree is not rebuilt for the grade.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+LVT is the base flavour of both levels, RVT takes the cells with slack to
+spare, and SLVT is held to the cones of the failing classes.
+
+- Partition: LVT and RVT only. At 1.111 ns it used 13% LVT and 0% SLVT.
+- Top: LVT, RVT and SLVT, as in release 1.2 (9.5% SLVT after routing).
+  SLVT goes only where synthesis or setup repair take it on a failing path:
+  the tree's adders and tau multiply, the scalar unit, the stream ports'
+  handshake logic. Flops, clock buffers and hold buffers stay LVT.
+- The cap of 25% is counted per level on the routed layout. The flow's own
+  check stops at 20%, to keep 5 points in hand.
+
+At the top, leakage was 1.28 mW of 103.6 mW at TT (1.2%), so even twice
+the SLVT share keeps leakage under 3% of the power.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, so release 1.2's 103.6 mW becomes
+about 115 mW at 1000 MHz with the same workload, and the SRAM allowance
+scales to 5.56 and 3.33 mW. The static drop scales alike: 1.28% at the top
+becomes about 1.42% against 2%, and 0.22% in a partition about 0.25%
+against 1%. The grid does not change.
+
 Test
 ----
 
