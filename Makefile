@@ -150,11 +150,12 @@ top-final: $(TOP)/8_final.odb
 top-gds: $(TOP)/8_final.gds
 
 # CHECKS
+# The early checks judge the placed layouts against the limits of the grade that the flow builds.
 slice-early: $(SLICE)/4_place.odb
-	$(SIGNOFF_RUN) run signoff/tqr_slice.toml --early $(SLICE)/4_place.def --out build/signoff/slice_early
+	$(SIGNOFF_RUN) run signoff/tqr_slice_1000.toml --early $(SLICE)/4_place.def --out build/signoff/slice_early
 
 top-early: $(TOP)/4_place.odb
-	$(SIGNOFF_RUN) run signoff/tqr_engine.toml --early $(TOP)/4_place.def --out build/signoff/top_early
+	$(SIGNOFF_RUN) run signoff/tqr_engine_1000.toml --early $(TOP)/4_place.def --out build/signoff/top_early
 
 check-floorplan: $(SLICE)/4_place.odb $(TOP)/4_place.odb
 	$(call run,tqr_slice,check_floorplan,STAGE=4_place $(CHECK_RUN) flow/check_floorplan.tcl)
@@ -172,29 +173,39 @@ path_classes = $(call run,$(1),path_classes,CORNER=SS SIGNOFF_MODE=func BELOW_PS
 
 .PHONY: path-classes
 path-classes:
-	$(call path_classes,tqr_slice,slice_full)
-	$(call path_classes,tqr_engine,top_full)
+	$(call path_classes,tqr_slice,slice_1000)
+	$(call path_classes,tqr_engine,top_1000)
 	@cat $(SLICE)/reports/path_classes.rpt $(TOP)/reports/path_classes.rpt
 
 # SIGN-OFF
-# One whole run at a time, the partition first: the top's levels check needs its verdict.
-# Parallel jobs of the two runs: the top's drc judges 1,122 windows and needs about ten jobs to
+# One whole run at a time, the partition's first: the top's levels check needs its verdict. Each
+# level's layout is signed off at both grades, 1000 MHz (the flow's period) and 900 MHz.
+# Parallel jobs of the runs: the top's drc judges 1,122 windows and needs about ten jobs to
 # finish within an hour and a half; the partition's run needs 20 to 30 GB at six.
 SIGNOFF_JOBS_SLICE ?= 6
 SIGNOFF_JOBS_TOP   ?= 12
 
-# Options of both whole runs: --release for the release bars, --record to renew runs/signoff.csv
+# Options of the whole runs: --release for the release bars, --record to renew runs/signoff.csv
 SIGNOFF_OPTIONS ?=
+
+.PHONY: signoff-slice-1000 signoff-top-1000
+signoff-slice-1000: $(SLICE)/8_final.gds
+	$(SIGNOFF_RUN) run signoff/tqr_slice_1000.toml --out build/signoff/slice_1000 -j $(SIGNOFF_JOBS_SLICE) $(SIGNOFF_OPTIONS)
 
 signoff-slice: $(SLICE)/8_final.gds
 	$(SIGNOFF_RUN) run signoff/tqr_slice.toml --out build/signoff/slice_full -j $(SIGNOFF_JOBS_SLICE) $(SIGNOFF_OPTIONS)
+
+signoff-top-1000: $(TOP)/8_final.gds
+	$(SIGNOFF_RUN) run signoff/tqr_engine_1000.toml --out build/signoff/top_1000 -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_OPTIONS)
 
 signoff-top: $(TOP)/8_final.gds
 	$(SIGNOFF_RUN) run signoff/tqr_engine.toml --out build/signoff/top_full -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_OPTIONS)
 
 # The hand-off views and the project's own checks follow on the same layouts, every check even
 # after a failure.
-signoff: signoff-slice
+signoff: signoff-slice-1000
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top-1000
 	$(MAKE) signoff-top
 	$(MAKE) handoff
 	$(MAKE) -k own-checks
@@ -227,26 +238,30 @@ $(TOP_VIEWS) &: $(TOP)/views.stamp
 top-abstract: $(TOP_VIEWS)
 
 # HAND-OFF
-# One folder a level with every view an integrator needs, taken only from a passing sign-off run
-# on the current layout: the run's own netlist and parasitics, the layout's GDS, LEF and Liberty,
-# constraints that stand alone, timing reports from these files alone, the scan chains and a
-# manifest. Each folder is written anew, so that no file of an earlier run stays in it.
+# One folder a level with every view an integrator needs, taken only from passing sign-off runs
+# of both grades on the current layout: the runs' own netlist and parasitics, the layout's GDS,
+# LEF and Liberty, constraints that stand alone and timing reports from these files alone for
+# each grade, the scan chains and a manifest. Each folder is written anew, so that no file of an
+# earlier run stays in it.
 HANDOFF         := build/handoff
+HANDOFF_GRADES  := 1000 900
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_THREADS ?= 3
-HANDOFF_SLICE_RUN ?= build/signoff/slice_full
-HANDOFF_TOP_RUN   ?= build/signoff/top_full
+grade_period     = $(if $(filter 900,$(1)),1111,1000)
 
-# One session a step: $(1) design, $(2) log name, $(3) script, with SIGNOFF_MODE and CORNER from the shell
+# One session a step: $(1) design, $(2) log name, $(3) script, with GRADE, CLOCK_PERIOD_PS,
+# SIGNOFF_MODE and CORNER from the shell
 handoff_step = DESIGN=$(1) HANDOFF=$(HANDOFF) THREADS=$(HANDOFF_THREADS) $(HANDOFF_RUN) $(3) \
     > $(HANDOFF)/logs/$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(1)_$(2).log; exit 1; }
 
-# $(1) design, $(2) level folder, $(3) sign-off run, $(4) options of the gate
+# $(1) design, $(2) level folder, $(3) sign-off run at 1000 MHz, $(4) sign-off run at 900 MHz.
+# Both runs extract the same layout, so the netlist and parasitics come from the first.
 define handoff_level
 .PHONY: handoff-$(1)
 handoff-$(1): $(2)/8_final.gds $(2)/abstract/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/abstract/$(1)_$(corner).lib)
-	python3 flow/handoff.py gate $(3) $(4)
+	python3 flow/handoff.py gate $(3)
+	python3 flow/handoff.py gate $(4)
 	rm -rf $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1)_*
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs
 	cp $(2)/8_final.gds $(HANDOFF)/$(1)/$(1).gds
@@ -256,21 +271,21 @@ handoff-$(1): $(2)/8_final.gds $(2)/abstract/$(1).lef $(foreach corner,$(HANDOFF
 	    cp $(2)/abstract/$(1)_$$$$corner.lib $(HANDOFF)/$(1)/ && \
 	    cp $(3)/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef || exit 1; \
 	done
-	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	    echo "$(1): constraints and timing, $$$$mode $$$$corner"; \
-	    export SIGNOFF_MODE=$$$$mode CORNER=$$$$corner; \
-	    $(call handoff_step,$(1),sdc_$$$${mode}_$$$$corner,flow/handoff_sdc.tcl); \
-	    $(call handoff_step,$(1),timing_$$$${mode}_$$$$corner,flow/handoff_timing.tcl); \
-	    grep -h "^handoff timing" $(HANDOFF)/logs/$(1)_timing_$$$${mode}_$$$$corner.log; \
-	done; done
+	@$(foreach grade,$(HANDOFF_GRADES),for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    echo "$(1): constraints and timing, $(grade) MHz $$$$mode $$$$corner"; \
+	    export GRADE=$(grade) CLOCK_PERIOD_PS=$(call grade_period,$(grade)) SIGNOFF_MODE=$$$$mode CORNER=$$$$corner; \
+	    $(call handoff_step,$(1),sdc_$(grade)_$$$${mode}_$$$$corner,flow/handoff_sdc.tcl); \
+	    $(call handoff_step,$(1),timing_$(grade)_$$$${mode}_$$$$corner,flow/handoff_timing.tcl); \
+	    grep -h "^handoff timing" $(HANDOFF)/logs/$(1)_timing_$(grade)_$$$${mode}_$$$$corner.log; \
+	done; done;)
 	@echo "$(1): scan chains"
 	@$(call handoff_step,$(1),scan_chains,flow/scan_chains.tcl)
 	@grep -h "^scan chains" $(HANDOFF)/logs/$(1)_scan_chains.log
-	python3 flow/handoff.py manifest $(1) $(3) $(HANDOFF)/$(1)
+	python3 flow/handoff.py manifest $(1) $(HANDOFF)/$(1) --run 1000=$(3) --run 900=$(4)
 endef
 
-$(eval $(call handoff_level,tqr_slice,$(SLICE),$(HANDOFF_SLICE_RUN)))
-$(eval $(call handoff_level,tqr_engine,$(TOP),$(HANDOFF_TOP_RUN)))
+$(eval $(call handoff_level,tqr_slice,$(SLICE),build/signoff/slice_1000,build/signoff/slice_full))
+$(eval $(call handoff_level,tqr_engine,$(TOP),build/signoff/top_1000,build/signoff/top_full))
 
 # The top's folder takes the partition's Liberty and scan chains from the partition's folder.
 handoff-tqr_engine: handoff-tqr_slice
@@ -287,23 +302,23 @@ BREAK_HANDOFF := python3 tests/bad_inputs/break_handoff.py
 
 bad-handoff: handoff-tqr_slice
 	rm -rf $(HANDOFF)/bad_inputs
-	$(BREAK_HANDOFF) verdict $(HANDOFF_SLICE_RUN) $(HANDOFF)/bad_inputs/verdict_run
+	$(BREAK_HANDOFF) verdict build/signoff/slice_1000 $(HANDOFF)/bad_inputs/verdict_run
 	$(EXPECT_FAILURE) "hand-off, failed run" "verdict .* is FAIL" $(HANDOFF)/bad_inputs/verdict.log \
 	    python3 flow/handoff.py gate $(HANDOFF)/bad_inputs/verdict_run
-	$(BREAK_HANDOFF) layout $(HANDOFF_SLICE_RUN) $(HANDOFF)/bad_inputs/layout_run
+	$(BREAK_HANDOFF) layout build/signoff/slice_1000 $(HANDOFF)/bad_inputs/layout_run
 	$(EXPECT_FAILURE) "hand-off, other layout" "judged other versions of .*8_final.def" $(HANDOFF)/bad_inputs/layout.log \
 	    python3 flow/handoff.py gate $(HANDOFF)/bad_inputs/layout_run
 	$(BREAK_HANDOFF) spef $(HANDOFF)/tqr_slice $(HANDOFF)/bad_inputs/spef
 	$(EXPECT_FAILURE) "hand-off, missing parasitics" "missing .*tqr_slice_SS.spef" $(HANDOFF)/bad_inputs/spef.log \
-	    env DESIGN=tqr_slice CORNER=SS SIGNOFF_MODE=func HANDOFF=$(HANDOFF)/bad_inputs/spef THREADS=$(HANDOFF_THREADS) \
+	    env DESIGN=tqr_slice GRADE=1000 CORNER=SS SIGNOFF_MODE=func HANDOFF=$(HANDOFF)/bad_inputs/spef THREADS=$(HANDOFF_THREADS) \
 	    $(HANDOFF_RUN) flow/handoff_timing.tcl
 	$(BREAK_HANDOFF) sdc_name $(HANDOFF)/tqr_slice $(HANDOFF)/bad_inputs/sdc_name
 	$(EXPECT_FAILURE) "hand-off, unmatched constraint" "match nothing" $(HANDOFF)/bad_inputs/sdc_name.log \
-	    env DESIGN=tqr_slice CORNER=SS SIGNOFF_MODE=func HANDOFF=$(HANDOFF)/bad_inputs/sdc_name THREADS=$(HANDOFF_THREADS) \
+	    env DESIGN=tqr_slice GRADE=1000 CORNER=SS SIGNOFF_MODE=func HANDOFF=$(HANDOFF)/bad_inputs/sdc_name THREADS=$(HANDOFF_THREADS) \
 	    $(HANDOFF_RUN) flow/handoff_timing.tcl
 	$(BREAK_HANDOFF) sdc_gap $(HANDOFF)/tqr_slice $(HANDOFF)/bad_inputs/sdc_gap
 	$(EXPECT_FAILURE) "hand-off, unconstrained endpoint" "constraint gaps" $(HANDOFF)/bad_inputs/sdc_gap.log \
-	    env DESIGN=tqr_slice CORNER=SS SIGNOFF_MODE=func HANDOFF=$(HANDOFF)/bad_inputs/sdc_gap THREADS=$(HANDOFF_THREADS) \
+	    env DESIGN=tqr_slice GRADE=1000 CORNER=SS SIGNOFF_MODE=func HANDOFF=$(HANDOFF)/bad_inputs/sdc_gap THREADS=$(HANDOFF_THREADS) \
 	    $(HANDOFF_RUN) flow/handoff_timing.tcl
 	$(BREAK_HANDOFF) scan $(HANDOFF)/tqr_slice $(HANDOFF)/bad_inputs/scan
 	$(EXPECT_FAILURE) "hand-off, broken scan chain" "scan chains: .*(no scan flop|flops on the chains)" \

@@ -2,7 +2,11 @@
 # func and shift are the sign-off modes. The layout flow runs in flow mode: the functional clock with
 # scan_en left free, which times the shift paths too and lets repair buffer the scan enable.
 set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}]
-set period [dict get {func 1111 shift 10000 flow 1111} $mode]
+
+# GRADE
+# The compute clock of the grade that a run times, 1000 ps unless CLOCK_PERIOD_PS names another
+set clock_period [expr {[info exists ::env(CLOCK_PERIOD_PS)] ? $::env(CLOCK_PERIOD_PS) : 1000}]
+set period [dict get [list func $clock_period shift 10000 flow $clock_period] $mode]
 
 # CLOCK
 create_clock -name clk -period $period [get_ports clk]

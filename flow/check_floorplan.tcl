@@ -49,7 +49,9 @@ set used [expr {$cell_area / $row_area}]
 check utilization [expr {$used <= $utilization_max}] \
     [format "%.1f%% of the rows, at most %.0f%%; cells %.0f um2" [expr {100 * $used}] [expr {100 * $utilization_max}] $cell_area]
 if {$level eq "partition"} {
-    check starting_utilization [expr {abs($utilization - 0.58) < 1e-6}] [format "floorplan sized at %.0f%%, planned 58%%" [expr {100 * $utilization}]]
+    lassign $outline frozen_width frozen_height
+    check outline [expr {abs($die_width - $frozen_width) < 1e-6 && abs($die_height - $frozen_height) < 1e-6}] \
+        [format "die %.3f x %.3f um, frozen at %.3f x %.3f um" $die_width $die_height $frozen_width $frozen_height]
 }
 
 # THRESHOLD FLAVOURS

@@ -28,12 +28,14 @@ proc level_views {design run corner} {
 # The top is read flat, with the routed partition linked into each instance, so that the
 # partitions' registers are measured on the same tree as the top's own.
 set signoff_runs [expr {[info exists ::env(SIGNOFF_RUNS)] ? $::env(SIGNOFF_RUNS) : "build/signoff"}]
-set top_run [expr {[info exists ::env(SIGNOFF_TOP_RUN)] ? $::env(SIGNOFF_TOP_RUN) : "top_full"}]
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1000}]
+set top_run [expr {[info exists ::env(SIGNOFF_TOP_RUN)] ? $::env(SIGNOFF_TOP_RUN) : "top_1000"}]
+set slice_run [expr {[info exists ::env(SIGNOFF_SLICE_RUN)] ? $::env(SIGNOFF_SLICE_RUN) : "slice_1000"}]
 foreach lib [cell_libs $corner {LVT RVT SLVT}] { read_liberty $lib }
 foreach master $macros { read_liberty [macro_lib $master] }
-lassign [level_views $design $signoff_runs/[expr {$level eq "top" ? $top_run : "slice_full"}] $corner] netlist spef
+lassign [level_views $design $signoff_runs/[expr {$level eq "top" ? $top_run : $slice_run}] $corner] netlist spef
 if {$level eq "top"} {
-    lassign [level_views tqr_slice $signoff_runs/slice_full $corner] slice_netlist slice_spef
+    lassign [level_views tqr_slice $signoff_runs/$slice_run $corner] slice_netlist slice_spef
     read_verilog $slice_netlist
 }
 read_verilog $netlist
@@ -111,8 +113,8 @@ foreach slice $slices {
 set period [get_property [get_clocks clk] period]
 set limit [expr {0.05 * $period}]
 set over {}
-set report [open $out_dir/${design}_$corner.rpt w]
-puts $report "Clock insertion at $corner, $design, from $netlist"
+set report [open $out_dir/${design}_${grade}_$corner.rpt w]
+puts $report "Clock insertion at $corner, $design, $grade MHz grade, from $netlist"
 puts $report [format "%-12s %9s %7s %7s %7s %7s   %9s %7s %7s %9s" group registers min mean max skew \
     port_regs min max "from mean"]
 foreach group [concat own [lmap slice $slices { get_full_name $slice }] all] {
@@ -137,11 +139,11 @@ puts $report "\nTimes in ps at the registers' clock pins, midway between early a
 puts $report [format "Port registers from their mean: at most %.1f ps (5%% of %.1f ps)." $limit $period]
 close $report
 
-set file [open $out_dir/${design}_$corner.rpt]
+set file [open $out_dir/${design}_${grade}_$corner.rpt]
 puts [read $file]
 close $file
 if {[llength $over]} {
-    puts "clock report $design $corner: FAIL, port registers over [format %.1f $limit] ps from their mean in [join $over {, }]"
+    puts "clock report $design $grade MHz $corner: FAIL, port registers over [format %.1f $limit] ps from their mean in [join $over {, }]"
     exit 1
 }
-puts "clock report $design $corner: port registers within [format %.1f $limit] ps of their mean"
+puts "clock report $design $grade MHz $corner: port registers within [format %.1f $limit] ps of their mean"

@@ -27,11 +27,13 @@ proc level_views {design run stage corner} {
 }
 
 set signoff_runs [expr {[info exists ::env(SIGNOFF_RUNS)] ? $::env(SIGNOFF_RUNS) : "build/signoff"}]
-set top_run [expr {[info exists ::env(SIGNOFF_TOP_RUN)] ? $::env(SIGNOFF_TOP_RUN) : "top_full"}]
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1000}]
+set top_run [expr {[info exists ::env(SIGNOFF_TOP_RUN)] ? $::env(SIGNOFF_TOP_RUN) : "top_1000"}]
+set slice_run [expr {[info exists ::env(SIGNOFF_SLICE_RUN)] ? $::env(SIGNOFF_SLICE_RUN) : "slice_1000"}]
 lassign [level_views tqr_engine $signoff_runs/$top_run $top_stage $corner] top_netlist top_spef
-lassign [level_views tqr_slice $signoff_runs/slice_full 8_final $corner] slice_netlist slice_spef
-puts "flat timing $mode $corner: top $top_netlist [expr {$top_spef eq "" ? "without parasitics" : $top_spef}]"
-puts "flat timing $mode $corner: partitions $slice_netlist $slice_spef"
+lassign [level_views tqr_slice $signoff_runs/$slice_run 8_final $corner] slice_netlist slice_spef
+puts "flat timing $grade MHz $mode $corner: top $top_netlist [expr {$top_spef eq "" ? "without parasitics" : $top_spef}]"
+puts "flat timing $grade MHz $mode $corner: partitions $slice_netlist $slice_spef"
 
 # LIBRARIES AND NETLISTS
 # Every threshold flavour is read, since the partition may hold any that repair chose.
@@ -51,7 +53,7 @@ foreach slice $slices {
 
 # Drivers left without parasitics count only where their net has a load, since the flow leaves
 # some unused adder outputs dangling.
-set out $out_dir/flat_${mode}_$corner
+set out $out_dir/flat_${grade}_${mode}_$corner
 report_parasitic_annotation -report_unannotated > $out.annotation.rpt
 set file [open $out.annotation.rpt]
 set unannotated {}
@@ -93,9 +95,9 @@ report_checks -path_delay $check -through $edge_pins -group_path_count 10 -endpo
 
 set worst [sta::worst_slack_cmd $check]
 set total [sta::total_negative_slack_cmd $check]
-puts [format "flat timing %s %s: %s worst %.1f ps, total %.1f ps" $mode $corner $name \
+puts [format "flat timing %s MHz %s %s: %s worst %.1f ps, total %.1f ps" $grade $mode $corner $name \
     [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
 if {$worst < 0} {
-    puts "flat timing $mode $corner: FAIL, paths in $out.$name.rpt"
+    puts "flat timing $grade MHz $mode $corner: FAIL, paths in $out.$name.rpt"
     exit 1
 }

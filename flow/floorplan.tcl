@@ -37,21 +37,17 @@ if {$level eq "partition"} {
     }
 
     # SLAB
-    # Stacked slabs fill the strip's height, and two of them with the center make its width:
-    # aspect * stack * h = 2 * w + center, with w * h the core area at the starting utilization.
-    set core_target [expr {$cell_area / $utilization}]
-    set span [expr {$strip_aspect * $strip_stack}]
-    set height [expr {($center_width / 2 + sqrt($center_width ** 2 / 4 + 2 * $span * $core_target)) / $span}]
+    # The outline was derived at RTL freeze from the cell area at the starting utilization, and
+    # stays frozen: both grades and the top's strip are built on it.
+    lassign $outline die_width die_height
     lassign $core_margin bottom top left right
-    set rows [expr {int(($height - $bottom - $top) / $row_height)}]
-    set sites [expr {int(ceil($core_target / ($rows * $row_height) / $site_width))}]
-    set die_height [snap_up [expr {$rows * $row_height + $bottom + $top}] $track_step]
-    set die_width [snap_up [expr {$sites * $site_width + $left + $right}] $track_step]
+    set rows [expr {int(($die_height - $bottom - $top) / $row_height)}]
     initialize_floorplan -site $site \
         -die_area [list 0 0 $die_width $die_height] \
         -core_area [list $left $bottom [expr {$die_width - $right}] [expr {$die_height - $top}]]
-    puts [format "floorplan: cell area with scan %.1f um2, die %.3f x %.3f um, %d rows" \
-        $cell_area $die_width $die_height $rows]
+    set core_area [expr {($die_width - $left - $right) * ($die_height - $bottom - $top)}]
+    puts [format "floorplan: cell area with scan %.1f um2, die %.3f x %.3f um, %d rows, starting utilization %.1f%%" \
+        $cell_area $die_width $die_height $rows [expr {100 * $cell_area / $core_area}]]
 } else {
     # STRIP
     # Four partitions high on each side, the macro row and its channels between them

@@ -54,11 +54,11 @@ def git(*words):
 
 
 def worst_slacks(folder, design):
-    """{mode_corner: (setup ps, hold ps)} from the summary reports of the folder."""
+    """{(grade, mode, corner): (setup ps, hold ps)} from the summary reports of the folder."""
     slacks = {}
     reports = os.path.join(folder, "reports")
     for name in sorted(os.listdir(reports)):
-        found = re.fullmatch(rf"{design}_(\w+)_(SS|TT|FF)\.summary\.rpt", name)
+        found = re.fullmatch(rf"{design}_(\d+)_(\w+)_(SS|TT|FF)\.summary\.rpt", name)
         if not found:
             continue
         with open(os.path.join(reports, name)) as file:
@@ -67,13 +67,27 @@ def worst_slacks(folder, design):
         hold = re.search(r"worst hold slack: (-?[\d.]+) ps", text)
         if not setup or not hold:
             sys.exit(f"handoff: no worst slack in {name}")
-        slacks[f"{found[1]}_{found[2]}"] = (float(setup[1]), float(hold[1]))
+        slacks[(found[1], found[2], found[3])] = (float(setup[1]), float(hold[1]))
     return slacks
 
 
 # MANIFEST
+def run_entry(run):
+    report = load_run(run)
+    report_path = os.path.join(run, "report.json")
+    return report, {
+        "run": run,
+        "report": report_path,
+        "report_sha256": sha256(report_path),
+        "report_time": datetime.datetime.fromtimestamp(
+            os.path.getmtime(report_path), datetime.timezone.utc).isoformat(timespec="seconds"),
+        "verdict": report.get("verdict"),
+        "version": report.get("version"),
+        "sources_changed_since": changed_inputs(report),
+    }
+
+
 def manifest(args):
-    report = load_run(args.run)
     folder = args.folder
     files = []
     for root, _, names in os.walk(folder):
@@ -85,32 +99,33 @@ def manifest(args):
             files.append({"path": relative, "bytes": os.path.getsize(path), "sha256": sha256(path)})
     files.sort(key=lambda entry: entry["path"])
 
-    figures = report.get("figures", {})
+    runs = {}
+    figures = {}
+    for item in args.run:
+        grade, _, run = item.partition("=")
+        report, runs[grade] = run_entry(run)
+        figures[grade] = report.get("figures", {})
+
     timing = {}
-    for key, (setup, hold) in worst_slacks(folder, args.design).items():
+    for (grade, mode, corner), (setup, hold) in worst_slacks(folder, args.design).items():
+        if grade not in runs:
+            sys.exit(f"handoff: timing reports of the {grade} MHz grade, but no sign-off run of it")
         entry = {"setup_ps": setup, "hold_ps": hold}
-        for check, value in (("setup", setup), ("hold", hold)):
-            signed = figures.get(f"{check}_slack_{key}_ns")
+        for check in ("setup", "hold"):
+            signed = figures[grade].get(f"{check}_slack_{mode}_{corner}_ns")
             if signed is not None:
                 entry[f"signoff_{check}_ps"] = round(signed * 1000, 2)
-        timing[key] = entry
+        timing[f"{grade}_{mode}_{corner}"] = entry
+    missing = [grade for grade in runs if not any(key.startswith(f"{grade}_") for key in timing)]
+    if missing:
+        sys.exit(f"handoff: no timing reports of the {', '.join(missing)} MHz grade")
 
-    report_path = os.path.join(args.run, "report.json")
     content = {
         "design": args.design,
         "written_by": "flow/handoff.py (make handoff)",
         "commit": git("rev-parse", "HEAD"),
         "tree_clean": git("status", "--porcelain") == "",
-        "signoff": {
-            "run": args.run,
-            "report": report_path,
-            "report_sha256": sha256(report_path),
-            "report_time": datetime.datetime.fromtimestamp(
-                os.path.getmtime(report_path), datetime.timezone.utc).isoformat(timespec="seconds"),
-            "verdict": report.get("verdict"),
-            "version": report.get("version"),
-            "sources_changed_since": changed_inputs(report),
-        },
+        "signoff": runs,
         "timing": timing,
         "files": files,
     }
@@ -128,8 +143,8 @@ gate_command.add_argument("run")
 gate_command.set_defaults(handler=gate)
 manifest_command = commands.add_parser("manifest")
 manifest_command.add_argument("design")
-manifest_command.add_argument("run")
 manifest_command.add_argument("folder")
+manifest_command.add_argument("--run", action="append", required=True, help="GRADE=FOLDER of a sign-off run")
 manifest_command.set_defaults(handler=manifest)
 arguments = parser.parse_args()
 arguments.handler(arguments)

@@ -1,6 +1,6 @@
 """Tables for the integration notes, read from the hand-off folders: pins from the LEF, clock tree
 paths from the Liberty views, leakage and slack from the timing summaries, and power, drop and
-clock arrival from the sign-off run that each manifest names.
+clock arrival from the sign-off runs of each grade that each manifest names.
 
   handoff_tables.py HANDOFF_FOLDER > tables.rst
 """
@@ -10,6 +10,7 @@ import sys
 
 folder = sys.argv[1]
 DESIGNS = ("tqr_engine", "tqr_slice")
+GRADES = ("1000", "900")
 CORNERS = ("SS", "TT", "FF")
 SLEW_PS = 20.0          # clock slew at the block's clk pin for the latency table
 
@@ -132,8 +133,8 @@ def tree_paths(path):
 
 
 # SUMMARIES OF THE TIMING REPORTS
-def summary(design, mode, corner):
-    text = open(f"{folder}/{design}/reports/{design}_{mode}_{corner}.summary.rpt").read()
+def summary(design, grade, mode, corner):
+    text = open(f"{folder}/{design}/reports/{design}_{grade}_{mode}_{corner}.summary.rpt").read()
     figures = {}
     for key, pattern in (("setup", r"worst setup slack: (-?[\d.]+)"), ("hold", r"worst hold slack: (-?[\d.]+)"),
                          ("leakage", r"leakage power: ([\d.]+) mW"),
@@ -153,15 +154,17 @@ for design in DESIGNS:
 runs = {}
 for design in DESIGNS:
     manifest = json.load(open(f"{folder}/{design}/manifest.json"))
-    report = json.load(open(manifest["signoff"]["report"]))
-    runs[design] = (manifest["signoff"]["run"], report["figures"])
+    runs[design] = {}
+    for grade in GRADES:
+        entry = manifest["signoff"][grade]
+        runs[design][grade] = (entry["run"], json.load(open(entry["report"]))["figures"])
 
 print("Clock latency\n-------------\n")
 rows = []
 for design in DESIGNS:
     for corner in CORNERS:
         paths = tree_paths(f"{folder}/{design}/{design}_{corner}.lib")
-        mean = runs[design][1][f"clock_arrival_clk_func_{corner}_ns"] * 1000
+        mean = runs[design][GRADES[0]][1][f"clock_arrival_clk_func_{corner}_ns"] * 1000
         rows.append([f"``{design}``", corner, f"{paths['min']:.1f}", f"{paths['max']:.1f}", f"{mean:.1f}"])
 print(f"Liberty clock tree paths for a rising clock with {SLEW_PS:.0f} ps slew at ``clk``, and the mean arrival "
       "at the registers in the sign-off run\n")
@@ -170,18 +173,19 @@ print(table(["Level", "Corner", "Liberty min (ps)", "Liberty max (ps)", "Sign-of
 print("Power and drop\n--------------\n")
 rows = []
 for design in DESIGNS:
-    run, figures = runs[design]
-    rows.append([f"``{design}``", f"``{run}``", f"{figures['power_mw']:.2f}", f"{figures['macro_power_mw']:.2f}",
-                 f"{figures['leakage_power_mw']:.3f}", f"{figures['ir_drop_pct']:.2f}",
-                 f"{figures['ir_drop_mv']:.2f}"])
-print(table(["Level", "Sign-off run", "Workload power, TT (mW)", "Of it, blocks and SRAMs (mW)",
+    for grade in GRADES:
+        run, figures = runs[design][grade]
+        rows.append([f"``{design}``", f"{grade} MHz", f"``{run}``", f"{figures['power_mw']:.2f}",
+                     f"{figures['macro_power_mw']:.2f}", f"{figures['leakage_power_mw']:.3f}",
+                     f"{figures['ir_drop_pct']:.2f}", f"{figures['ir_drop_mv']:.2f}"])
+print(table(["Level", "Grade", "Sign-off run", "Workload power, TT (mW)", "Of it, blocks and SRAMs (mW)",
              "Leakage, TT (mW)", "Worst static drop (%)", "Worst static drop (mV)"], rows))
 
 print("Leakage\n-------\n")
 rows = []
 for corner in CORNERS:
-    top = summary("tqr_engine", "func", corner)
-    part = summary("tqr_slice", "func", corner)
+    top = summary("tqr_engine", GRADES[0], "func", corner)
+    part = summary("tqr_slice", GRADES[0], "func", corner)
     rows.append([corner, f"{part['leakage']:.3f}", f"{top['leakage'] - top['blocks']:.3f}",
                  f"{top['blocks']:.3f}", f"{top['leakage'] + 8 * part['leakage']:.3f}"])
 print(table(["Corner", "Partition (mW)", "Top's own cells (mW)", "SRAMs (mW)", "Engine (mW)"], rows))
@@ -189,8 +193,10 @@ print(table(["Corner", "Partition (mW)", "Top's own cells (mW)", "SRAMs (mW)", "
 print("Worst slack\n-----------\n")
 rows = []
 for design in DESIGNS:
-    for mode in ("func", "shift"):
-        for corner in CORNERS:
-            figures = summary(design, mode, corner)
-            rows.append([f"``{design}``", mode, corner, f"{figures['setup']:+.1f}", f"{figures['hold']:+.1f}"])
-print(table(["Level", "Mode", "Corner", "Setup (ps)", "Hold (ps)"], rows))
+    for grade in GRADES:
+        for mode in ("func", "shift"):
+            for corner in CORNERS:
+                figures = summary(design, grade, mode, corner)
+                rows.append([f"``{design}``", f"{grade} MHz", mode, corner, f"{figures['setup']:+.1f}",
+                             f"{figures['hold']:+.1f}"])
+print(table(["Level", "Grade", "Mode", "Corner", "Setup (ps)", "Hold (ps)"], rows))

@@ -2,6 +2,7 @@ source flow/platform.tcl
 source flow/$::env(DESIGN).cfg.tcl
 set corner $::env(CORNER)
 set mode $::env(SIGNOFF_MODE)
+set grade $::env(GRADE)
 set handoff [expr {[info exists ::env(HANDOFF)] ? $::env(HANDOFF) : "build/handoff"}]
 set folder $handoff/$design
 set_thread_count $threads
@@ -10,7 +11,7 @@ set_thread_count $threads
 # together on their own.
 set netlist $folder/$design.v
 set spef $folder/${design}_$corner.spef
-set sdc $folder/sdc/${design}_${mode}_$corner.sdc
+set sdc $folder/sdc/${design}_${grade}_${mode}_$corner.sdc
 set block_libs [lmap block $blocks { format %s/%s/%s_%s.lib $handoff $block $block $corner }]
 set missing [lmap file [concat $netlist $spef $sdc $block_libs] { if {[file exists $file]} continue; set file }]
 if {[llength $missing]} { error "handoff timing: missing [join $missing {, }]" }
@@ -48,7 +49,7 @@ read_spef $spef
 
 set reports $folder/reports
 file mkdir $reports
-set out $reports/${design}_${mode}_$corner
+set out $reports/${design}_${grade}_${mode}_$corner
 
 # PARASITICS
 # A driver without parasitics counts only where its net has a load, since the flow leaves some
@@ -85,7 +86,7 @@ if {![regexp -line {^Total\s+\S+\s+\S+\s+(\S+)} $power -> leakage]
 
 # REPORTS
 set summary [open $out.summary.rpt w]
-puts $summary "$design, mode $mode, corner $corner"
+puts $summary "$design, $grade MHz grade, mode $mode, corner $corner"
 puts $summary "netlist [file tail $netlist], parasitics [file tail $spef], constraints [file tail $sdc]"
 puts $summary "libraries [join [lmap lib [concat [cell_libs $corner $vt_list] [lmap master $macros { macro_lib $master }] $block_libs] { file tail $lib }] {, }]"
 puts $summary "SDC names looked up: $names, unmatched: 0"
@@ -115,7 +116,7 @@ append_report $out.setup.rpt { report_checks -path_delay max -group_path_count 1
 append_report $out.hold.rpt { report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
     -fields {slew cap fanout} -format full_clock_expanded -digits 2 }
 
-puts [format "handoff timing %s %s %s: setup %.2f ps, hold %.2f ps" $design $mode $corner $setup_slack $hold_slack]
+puts [format "handoff timing %s %s MHz %s %s: setup %.2f ps, hold %.2f ps" $design $grade $mode $corner $setup_slack $hold_slack]
 if {$gaps ne ""} {
     puts "handoff timing: constraint gaps in $sdc"
     puts $gaps

@@ -9,12 +9,10 @@ set blocks {}
 set synth_path_margins {}
 
 # FLOORPLAN
-# Cell area with scan flops over the core. The slab's shape follows from the strip: four slabs stacked
-# on each side of the center must fill the strip's height, and the strip is four times as wide as high.
-set utilization 0.58
-set strip_aspect 4.0
-set strip_stack 4
-set center_width 374.7                     ;# 2 x (3 channels + 4 banks) + middle column at the top
+# The outline frozen with the RTL: 58% starting utilization of release 1.0's synthesized cells with
+# scan flops, in the slab shape that four slabs stacked on each side of the center need
+# (specification, Floorplan).
+set outline {140.928 40.128}
 set core_margin {0.540 0.540 0.540 1.620}  ;# bottom top left right, pins on the right
 set track_step 0.192                        ;# common step of the M4 and M6 tracks
 

@@ -37,12 +37,7 @@ xprop:
 	$(XPROP_RUN)
 
 # OWN CHECKS OF THE ROUTED LEVELS
-# make signoff runs them after the command, on the same layouts. Each set reads the levels in one
-# folder and writes its reports and logs in another.
-
-# Files that a set reads, made first only in BUILD
-# $(1) folder of the levels, $(2) files
-check_inputs = $(if $(filter $(BUILD),$(1)),$(addprefix $(1)/,$(2)))
+# make signoff runs them after the command, on the same layouts.
 
 # The seam to the next engine, set in MX below the top: the kit's DRC deck on a band along the
 # south edge of the pair and of the engine alone, and the nets that meet there. $(1) folder of the levels
@@ -55,54 +50,57 @@ seam_command = python3 flow/seam.py $(1)/tqr_engine/8_final.gds tqr_engine --def
     --lefs "$(call top_lefs,$(1))" --lyt $(ASAP7_DIR)/KLayout/asap7.lyt --deck $(ASAP7_DIR)/drc/asap7.lydrc --jobs $(SEAM_JOBS)
 SEAM = $(call seam_command,$(BUILD))
 
-# Flat timing, one session a corner and mode; make -k runs the rest past a failing one
-flat_runs = $(foreach corner,SS FF,$(foreach mode,func shift,flat-timing$(1)-$(corner)-$(mode)))
+# Each grade's flat timing and clock report read that grade's sign-off runs, at its period. The
+# runs extract the same layouts.
+GRADES       := 1000 900
+grade_period  = $(if $(filter 900,$(1)),1111,1000)
+grade_runs    = $(if $(filter 900,$(1)),SIGNOFF_SLICE_RUN=slice_full SIGNOFF_TOP_RUN=top_full,SIGNOFF_SLICE_RUN=slice_1000 SIGNOFF_TOP_RUN=top_1000)
+grade_env     = GRADE=$(1) CLOCK_PERIOD_PS=$(call grade_period,$(1)) $(call grade_runs,$(1))
 
-# $(1) suffix of the targets, $(2) folder of the levels, $(3) folder of the results, $(4) the top's
-# sign-off run in build/signoff
-define own_checks
-.PHONY: own-checks$(1) scan-flush$(1) flat-timing$(1) $(call flat_runs,$(1)) clock-report$(1) xprop-final$(1) \
-        check-final$(1) seam$(1)
+# Flat timing, one session a grade, corner and mode; make -k runs the rest past a failing one
+flat_runs = $(foreach grade,$(GRADES),$(foreach corner,SS FF,$(foreach mode,func shift,flat-timing-$(grade)-$(corner)-$(mode))))
+clock_runs = $(foreach grade,$(GRADES),clock-report-$(grade))
 
-own-checks$(1): scan-flush$(1) flat-timing$(1) clock-report$(1) xprop-final$(1) check-final$(1) seam$(1)
+.PHONY: own-checks scan-flush flat-timing $(flat_runs) clock-report $(clock_runs) xprop-final check-final seam
 
-xprop-final$(1): $(call check_inputs,$(2),tqr_slice/8_final.v tqr_engine/8_final.v)
-	BUILD=$(2) XPROP_DIR=$(3)/xprop $(XPROP_RUN) final
+own-checks: scan-flush flat-timing clock-report xprop-final check-final seam
+
+xprop-final: $(addprefix $(BUILD)/,tqr_slice/8_final.v tqr_engine/8_final.v)
+	XPROP_DIR=$(BUILD)/xprop $(XPROP_RUN) final
 
 # The routed levels held to the floorplan, utilization, SLVT and scan targets, and their layouts
 # to the shapes that each edge allows
-check-final$(1): $(call check_inputs,$(2),$(foreach file,8_final.odb 8_final.gds,tqr_slice/$(file) tqr_engine/$(file)))
-	$$(call run_in,$(3),tqr_slice,check_final,BUILD=$(2) STAGE=8_final $(CHECK_RUN) flow/check_floorplan.tcl)
-	$$(call run_in,$(3),tqr_engine,check_final,BUILD=$(2) STAGE=8_final $(CHECK_RUN) flow/check_floorplan.tcl)
-	$$(call run_in,$(3),tqr_slice,check_edges,python3 flow/edges.py check $(2)/tqr_slice/8_final.gds tqr_slice)
-	$$(call run_in,$(3),tqr_engine,check_edges,python3 flow/edges.py check $(2)/tqr_engine/8_final.gds tqr_engine)
-	@grep -h "^check" $(3)/tqr_slice/logs/check_final.log $(3)/tqr_engine/logs/check_final.log \
-	    $(3)/tqr_slice/logs/check_edges.log $(3)/tqr_engine/logs/check_edges.log
+check-final: $(addprefix $(BUILD)/,$(foreach file,8_final.odb 8_final.gds,tqr_slice/$(file) tqr_engine/$(file)))
+	$(call run,tqr_slice,check_final,STAGE=8_final $(CHECK_RUN) flow/check_floorplan.tcl)
+	$(call run,tqr_engine,check_final,STAGE=8_final $(CHECK_RUN) flow/check_floorplan.tcl)
+	$(call run,tqr_slice,check_edges,python3 flow/edges.py check $(SLICE)/8_final.gds tqr_slice)
+	$(call run,tqr_engine,check_edges,python3 flow/edges.py check $(TOP)/8_final.gds tqr_engine)
+	@grep -h "^check" $(SLICE)/logs/check_final.log $(TOP)/logs/check_final.log \
+	    $(SLICE)/logs/check_edges.log $(TOP)/logs/check_edges.log
 
-seam$(1): $(call check_inputs,$(2),tqr_engine/8_final.gds tqr_engine/8_final.def)
-	$$(call run_in,$(3),tqr_engine,seam,$(call seam_command,$(2)) --out $(3)/seam)
-	@grep -h -E "^(seam|nets)" $(3)/tqr_engine/logs/seam.log
+seam: $(addprefix $(BUILD)/,tqr_engine/8_final.gds tqr_engine/8_final.def)
+	$(call run,tqr_engine,seam,$(SEAM) --out $(BUILD)/seam)
+	@grep -h -E "^(seam|nets)" $(TOP)/logs/seam.log
 
-scan-flush$(1): $(call check_inputs,$(2),tqr_slice/8_final.v tqr_engine/8_final.v)
-	BUILD=$(2) SCAN_DIR=$(3)/scan tests/scan/run_scan_flush.sh slice final
-	BUILD=$(2) SCAN_DIR=$(3)/scan tests/scan/run_scan_flush.sh top final
+scan-flush: $(addprefix $(BUILD)/,tqr_slice/8_final.v tqr_engine/8_final.v)
+	SCAN_DIR=$(BUILD)/scan tests/scan/run_scan_flush.sh slice final
+	SCAN_DIR=$(BUILD)/scan tests/scan/run_scan_flush.sh top final
 
-flat-timing$(1): $(call flat_runs,$(1))
-$(call flat_runs,$(1)): corner = $$(firstword $$(subst -, ,$$*))
-$(call flat_runs,$(1)): mode = $$(lastword $$(subst -, ,$$*))
-$(call flat_runs,$(1)): flat-timing$(1)-%: $(call check_inputs,$(2),tqr_slice/8_final.spef tqr_engine/8_final.spef)
-	$$(call run_in,$(3),tqr_engine,flat_$$*,BUILD=$(2) CORNER=$$(corner) SIGNOFF_MODE=$$(mode) SIGNOFF_TOP_RUN=$(4) FLAT_DIR=$(3)/flat $(FLAT_RUN) flow/flat_timing.tcl)
-	@grep "^flat timing" $(3)/tqr_engine/logs/flat_$$*.log
+flat-timing: $(flat_runs)
+$(flat_runs): grade = $(word 1,$(subst -, ,$*))
+$(flat_runs): corner = $(word 2,$(subst -, ,$*))
+$(flat_runs): mode = $(word 3,$(subst -, ,$*))
+$(flat_runs): flat-timing-%: $(addprefix $(BUILD)/,tqr_slice/8_final.spef tqr_engine/8_final.spef)
+	$(call run,tqr_engine,flat_$*,CORNER=$(corner) SIGNOFF_MODE=$(mode) $(call grade_env,$(grade)) FLAT_DIR=$(BUILD)/flat $(FLAT_RUN) flow/flat_timing.tcl)
+	@grep "^flat timing" $(TOP)/logs/flat_$*.log
 
-clock-report$(1): $(call check_inputs,$(2),tqr_slice/8_final.spef tqr_engine/8_final.spef)
-	$$(call run_in,$(3),tqr_slice,clock_SS,BUILD=$(2) CORNER=SS CLOCK_DIR=$(3)/clock $(CLOCK_RUN) flow/clock_report.tcl)
-	$$(call run_in,$(3),tqr_slice,clock_FF,BUILD=$(2) CORNER=FF CLOCK_DIR=$(3)/clock $(CLOCK_RUN) flow/clock_report.tcl)
-	$$(call run_in,$(3),tqr_engine,clock_SS,BUILD=$(2) CORNER=SS CLOCK_DIR=$(3)/clock SIGNOFF_TOP_RUN=$(4) $(CLOCK_RUN) flow/clock_report.tcl)
-	$$(call run_in,$(3),tqr_engine,clock_FF,BUILD=$(2) CORNER=FF CLOCK_DIR=$(3)/clock SIGNOFF_TOP_RUN=$(4) $(CLOCK_RUN) flow/clock_report.tcl)
-	@cat $(3)/clock/*.rpt
-endef
-
-$(eval $(call own_checks,,$(BUILD),$(BUILD),top_full))
+clock-report: $(clock_runs)
+$(clock_runs): clock-report-%: $(addprefix $(BUILD)/,tqr_slice/8_final.spef tqr_engine/8_final.spef)
+	$(call run,tqr_slice,clock_$*_SS,CORNER=SS $(call grade_env,$*) CLOCK_DIR=$(BUILD)/clock $(CLOCK_RUN) flow/clock_report.tcl)
+	$(call run,tqr_slice,clock_$*_FF,CORNER=FF $(call grade_env,$*) CLOCK_DIR=$(BUILD)/clock $(CLOCK_RUN) flow/clock_report.tcl)
+	$(call run,tqr_engine,clock_$*_SS,CORNER=SS $(call grade_env,$*) CLOCK_DIR=$(BUILD)/clock $(CLOCK_RUN) flow/clock_report.tcl)
+	$(call run,tqr_engine,clock_$*_FF,CORNER=FF $(call grade_env,$*) CLOCK_DIR=$(BUILD)/clock $(CLOCK_RUN) flow/clock_report.tcl)
+	@cat $(BUILD)/clock/*_$*_*.rpt
 
 # OWN CHECKS ON BAD INPUTS
 # Each own check of the routed levels runs once on a bad input made from the real results, and
@@ -213,6 +211,9 @@ bad-floorplan: $(SLICE)/4_place.odb
 	@grep -qE "check FAIL +utilization" $(BAD)/floorplan/check.log \
 	    || (echo "bad input, floorplan check: utilization did not fail"; exit 1)
 	@echo "bad input, floorplan check, utilization: $$(grep -m1 -E 'check FAIL +utilization' $(BAD)/floorplan/check.log)"
+	@grep -qE "check FAIL +outline" $(BAD)/floorplan/check.log \
+	    || (echo "bad input, floorplan check: outline did not fail"; exit 1)
+	@echo "bad input, floorplan check, outline: $$(grep -m1 -E 'check FAIL +outline' $(BAD)/floorplan/check.log)"
 
 # The top's layout with an M5 box 0.5 um beyond its north edge, one on M7 0.1 um beyond its south
 # edge, and the partition's with an M2 box 0.05 um beyond its west edge

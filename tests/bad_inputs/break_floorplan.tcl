@@ -1,5 +1,5 @@
 # Bad input for the floorplan check: a copy of a placed level with every other cell in its SLVT
-# flavour, and 4,000 large buffers stacked on its first row.
+# flavour, 4,000 large buffers stacked on its first row, and a die one row taller than its outline.
 source flow/platform.tcl
 source flow/$::env(DESIGN).cfg.tcl
 read_db $build/$design/4_place.odb
@@ -25,5 +25,7 @@ for {set i 0} {$i < 4000} {incr i} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
-puts "bad floorplan: $swapped cells swapped to SLVT, 4000 buffers added"
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + [ord::microns_to_dbu $row_height]}]]
+puts "bad floorplan: $swapped cells swapped to SLVT, 4000 buffers added, die one row taller"
 write_db $::env(BAD_DB)

@@ -55,11 +55,11 @@ if fault == "spef":
     os.remove(os.path.join(folder, f"{design}_SS.spef"))
 elif fault == "sdc_name":
     # A load on a port that the design does not have
-    rewrite(os.path.join(folder, "sdc", f"{design}_func_SS.sdc"),
+    rewrite(os.path.join(folder, "sdc", f"{design}_1000_func_SS.sdc"),
             lambda text: text + "set_load -pin_load 8.0000 [get_ports {scan_out_spare}]\n")
 elif fault == "sdc_gap":
     # The scan outputs lose their output delays, so their paths end unconstrained
-    rewrite(os.path.join(folder, "sdc", f"{design}_func_SS.sdc"),
+    rewrite(os.path.join(folder, "sdc", f"{design}_1000_func_SS.sdc"),
             lambda text: re.sub(r"^set_output_delay .*\[get_ports \{scan_out\[0\] scan_out\[1\]\}\]\n", "",
                                 text, flags=re.M))
 elif fault == "scan":
