@@ -39,9 +39,17 @@ set stream_outputs [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
 set_output_delay {*}$outside -max 440 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
-# HANDSHAKE, RESET AND SCAN PORTS
-# The ready signals run against their streams and take the 40% budget of the other ports.
-set control_inputs [get_ports {m_axis_tready rst_n scan_in*}]
+# HANDSHAKE PORTS
+# The ready signals run against their streams and face the router too, so they get the stream's
+# 440 ps, or the 40% of the reset and scan ports where that is more (444 ps at 900 MHz).
+set ready_delay [expr {max(440.0, 0.40 * $period)}]
+set_input_delay {*}$outside -max $ready_delay [get_ports m_axis_tready]
+set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
+set_output_delay {*}$outside -max $ready_delay [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
+
+# RESET AND SCAN PORTS
+set control_inputs [get_ports {rst_n scan_in*}]
 set_input_delay {*}$outside -max [expr {0.40 * $period}] $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 
@@ -52,7 +60,7 @@ set scan_enable_delay [expr {$mode eq "flow" ? 0 : 0.40 * $period}]
 set_input_delay {*}$outside -max $scan_enable_delay [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
-set control_outputs [get_ports {s_axis_tready scan_out*}]
+set control_outputs [get_ports {scan_out*}]
 set_output_delay {*}$outside -max [expr {0.40 * $period}] $control_outputs
 set_output_delay {*}$outside -min 0 $control_outputs
 

@@ -3,7 +3,8 @@ Yser-TQR design review
 
 The plan was reviewed twice by reading it against the requirements. The first
 review worked ordinary operation, limits and budgets through it. The second
-worked five further cases. The table keeps each failing case, the fix taken
+worked five further cases. Later changes got the same review: the input
+port's change of release 1.2 and the 1000 MHz grade. The table keeps each failing case, the fix taken
 into the specification, and the test or run that covers it. Bench runs are
 named by their plusargs (``test=workload``), and flow runs by their make
 target.
@@ -129,3 +130,81 @@ routed top. Its failing case is kept here with the same columns.
      - serious
      - In state 2 a configuration is an error with code 8 (``busy``): it is accepted and dropped, an error record is sent, and the matrix goes on loading. In states 3 and 4 it still waits, which ends once the status packet has been accepted
      - ``test=errors +busy`` (configurations at the start, middle and end of loading, back to back, behind a full record slot and in states 3 and 4, a reset at each); release 1.1's RTL fails it (``make bad-bench-busy``)
+
+The 1000 MHz grade
+------------------
+
+The grade's timing plan (*Yser-TQR engine specification*, Speed grades) was
+reviewed against the requirements and the release 1.2 layouts timed at
+1.000 ns, by working each path class, the threshold cap, the clock tree
+and the boundary budgets at SS and FF through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The requirements give both stream ports 440 ps. The constraints gave the ready inputs and outputs the 40% of the other ports, 444 ps at 1.111 ns but 400 ps at 1.000 ns, so ``m_axis_tready`` into ``out_valid`` was timed 40 ps short of the router's figure (-22.9 ps at 400 ps, -62.9 ps at 440 ps on release 1.2's top)
+     - serious
+     - ``m_axis_tready`` and ``s_axis_tready`` take the larger of 440 ps and 40% of the period. The output stage picks its next word as if it were free, and ``m_axis_tready`` only decides at the register whether it loads
+     - Sign-off ``sdc`` and ``slack`` of ``tqr_engine_1000`` and ``tqr_engine`` (run grade-2), the bench and unit benches on the restructured output stage
+   * - G2
+     - ``u_reduce.bcast_east_data[14]`` into ``u_slice[4]/bcast_data[14]`` misses by 17.5 ps at 1.000 ns on release 1.2's top, whose broadcast registers stand at the middle column's south edge, 771 ps from the partition pin; the plan gave no fix, and a stage here would change the loop
+     - serious
+     - No stage is added. The grade's placement, timed at 1.000 ns, takes the broadcast registers toward their partitions; the class is tracked in every run, and flat timing at both periods judges the whole path
+     - Path classes and flat timing of run grade-2
+   * - G3
+     - The partition's port shares assume 91 to 243 ps of top-side delay; release 1.2's top measures 693 to 800 ps for ``ctl_refl``, ``bcast_data`` and ``bank_wr_valid``, so a partition that used its allowed inside time would pass its own sign-off and fail flat
+     - moderate
+     - None in this release. At 80% outside, the routed 1000 MHz partition misses its own budgets by up to 199 ps (``part_data[24]``), so tightening the shares needs a partition floorplan that holds the port registers at the inner edge. Until then, flat timing at both periods is the check that the two sides fit, and it runs on every layout
+     - Flat timing of run grade-2 and of each release run
+   * - G4
+     - The plan put the stream inputs over +50 ps, but ``s_axis_tvalid`` into ``u_stream_in.buffer_data`` reads -26.1 ps on release 1.2's top: the valid enables all 512 skid-buffer flops, behind five hold buffers
+     - moderate
+     - The skid buffer's free slot takes the port's data whenever the port is ready, so ``s_axis_tvalid`` reaches only the counters
+     - Bench, unit benches and path classes of run grade-2
+   * - G5
+     - Insertion delay is derated by 5% on the non-common clock path, and the top's 82 ps of skew costs the tree's level-1 to level-2 path 88.5 ps; the plan said the tree costs no cycle time
+     - moderate
+     - The plan now counts the derated non-common insertion in each class. The tree builder's 30 ps bound stays, and the top's own skew is tracked in every run (clock report)
+     - Clock report of each release run
+   * - G6
+     - The class table hid other starts: 19 of the 23 failing ``u_stream_out`` endpoints start at a partition's ``bank_wr_valid``, one ``u_stream_in`` endpoint runs through the busy check, and 15 tree endpoints lie inside level 1, where the planned retiming would add logic
+     - moderate
+     - The retiming fallback is dropped. Each run's path classes name their worst start, and every class is judged again on the grade's layouts
+     - Path classes of runs grade-1 and grade-2
+   * - G7
+     - Decoding the reflector select a cycle earlier would put logic between ``ctl_refl`` and its first register, on a boundary path that already misses by 22.2 ps
+     - moderate
+     - Dropped. The routed 1000 MHz partition meets this class at +45 ps without it
+     - Run grade-1
+   * - G8
+     - The plan said the flow stops at 20% SLVT, but both levels' settings held 25%
+     - minor
+     - Both settings now hold 20%
+     - Floorplan check of each release run
+   * - G9
+     - The plan said flops and hold buffers stay LVT; release 1.2's top has 10,550 RVT flops and 11,833 RVT hold buffers, and only its clock buffers are LVT
+     - minor
+     - The plan states the real mix. Hold buffers stay RVT, since faster ones would need more of them at FF
+     - Floorplan check (SLVT share)
+   * - G10
+     - The budget table had the clock terms of the port paths reversed: an early capture clock costs an input path, and a late launch clock costs an output path
+     - minor
+     - Corrected
+     - None needed
+   * - G11
+     - The partition cannot keep both its 58% starting utilization and its outline: the 1000 MHz synthesis is 2.3% larger, so 58% would need 5,752 um2 of die against the 5,656 um2 goal, and the flow as it stood grew the die (run grade-1)
+     - moderate
+     - The outline wins, since the chip's column is fixed. The settings give the frozen outline, and the cells with scan flops start at 58.8% of its core
+     - Sign-off ``goals`` (die area) and the floorplan check's ``outline`` item
+   * - G12
+     - Sign-off's drop analysis adds each SRAM's allowance to the power of its own model, so a tile bank counts about 8.4 mW at 1000 MHz, not 5.56 mW
+     - minor
+     - None needed: the analysis is stricter than the requirement, and the drop still meets 2%
+     - Sign-off ``ir`` of ``tqr_engine_1000``

@@ -578,7 +578,9 @@ holds the nine SRAMs in one row.
   high, so a slab of w x h satisfies 16h = 2w + 374.7 um (the center's width,
   below). With w x h = 5,388 um^2 this gives h = 40.18 um. Snapped to rows
   and to the 0.192 um track step, with the margins, the die is
-  140.928 x 40.128 um.
+  140.928 x 40.128 um. This outline was frozen with the RTL and stays in
+  both speed grades. The 1000 MHz synthesis has 3,189 um^2 of cells with
+  scan flops, which start at 58.8% of the same core (design review G11).
   Every signal pin lies on the inner short edge, on M4 and M6, in the order
   that meets the center.
 - Center. Each half holds three channels of 12 um (at its edge, between
@@ -745,11 +747,13 @@ program's timer reads 4 to 5 ps below sign-off's on these netlists.
      - -16.8
      - square root and divide state into the residual
 
-That is 333 endpoints in the partition and 111 at the top.
-``m_axis_tready`` is timed with the 40% budget of the reset and scan ports
-(400 ps at 1.000 ns), not the stream's fixed 440 ps, because the limits
-give 440 ps only to the stream's data direction. No SRAM pin and no stream
-data port comes within 50 ps of failing.
+That is 333 endpoints in the partition and 111 at the top. These counts
+time ``m_axis_tready`` with 400 ps outside, the 40% of the reset and scan
+ports. The requirements give both stream ports 440 ps, so the ready signals
+now take 440 ps as well (444 ps at 1.111 ns), which puts
+``m_axis_tready`` into ``out_valid`` at -62.9 ps. No SRAM pin and no stream
+data port comes within 50 ps of failing, but ``s_axis_tvalid`` into the
+skid buffer reads -26.1 ps (design review G1, G4).
 
 Release 1.2's partition is 87% RVT cells, because synthesis and repair
 needed no more at 1.111 ns. The same placed and routed partition, timed
@@ -772,18 +776,22 @@ path. Port paths count from the mean clock arrival at the registers.
      - Outside
      - Left inside
      - Release 1.2 at 1.000 ns
-   * - Stream inputs to the skid register
+   * - Stream data inputs to the skid register
      - 440 ps
-     - 527 ps, less setup and up to 50 ps of late clock at the register
-     - over +50 ps
+     - 527 ps, less setup and up to 50 ps of early clock at the register
+     - +182.8 ps (``s_axis_tdata``); ``s_axis_tvalid`` -26.1 ps
    * - Stream output registers to the pins
      - 440 ps
-     - 527 ps, less clock-to-output and up to 50 ps of early clock
+     - 527 ps, less clock-to-output and up to 50 ps of late clock at the register
      - +57.8 ps (``m_axis_tdata``)
    * - ``m_axis_tready`` into the output stage
-     - 400 ps (40%)
-     - 567 ps, less setup and skew, for the pin buffer, the 19-load buffer chain and the next state of ``out_valid``
-     - -23.3 ps
+     - 440 ps
+     - 527 ps, less setup and skew, for the pin buffer, the 19-load buffer chain and the next state of ``out_valid``
+     - -62.9 ps
+   * - Output stage to ``s_axis_tready``
+     - 440 ps
+     - 527 ps
+     - +295.1 ps
    * - SRAM read to feeder register
      - none
      - 967 ps, less 240 ps of clock to output (218 ps typical, 10% late derate) and setup
@@ -801,11 +809,13 @@ The SRAM figures rest on the typical-only model of ``fakeram7_256x256``
 and ``fakeram_256x128`` and are estimates.
 
 The partition's port shares stay as the partition budgets give them (55%
-for bank words and control, 45% for the broadcast and the partials). At
-1.000 ns they leave 550 and 450 ps outside against top-side delays of 91 to
-243 ps, so each side still keeps twice its estimate. Hold at the ports
-counts from 0 ps outside at every corner and does not change with the
-period.
+for bank words and control, 45% for the broadcast and the partials). The
+routed tops measure more on their side than those budgets estimate (693 to
+800 ps for the far groups on release 1.2's top, design review G3), so the
+shares do not add up across the boundary. The routed partition's own port
+paths take 170 to 370 ps, and flat timing at both periods, on every
+layout, is the check that the two sides fit. Hold at the ports counts from
+0 ps outside at every corner and does not change with the period.
 
 Plan by class
 ~~~~~~~~~~~~~
@@ -820,27 +830,27 @@ existing stages, be restructured, duplicated or resized.
   the FMA (the leading-zero count can start on stage 2's carry-save form)
   and inside the adder's alignment stage.
 - Operand registers. The reflector index selects among 16 words of the row
-  file. Sizing and LVT; the select can be decoded one cycle earlier from the
-  partition's input register, which keeps the cycle count.
-- Tree level 1 into level 2. The level-2 adders sit between their two
-  level-1 inputs at the center's edge, so the miss is the alignment logic
-  after the wire. Placement keeps the adders of one level together. SLVT may
-  go on the level-2 stage-1 cones. Retiming the exponent compare into the
-  level-1 result stage is the fallback.
-- Partition write valid into the stream input and feeders. The valid
-  arrives from the far partitions after 223 um of wire and then drives the
-  write select of 256 bits. The select is restructured so that the valid
-  only picks between words that are already selected, and its wire gets a
-  buffer chain of its own.
-- ``m_axis_tready``. Its fan-out is split: the output stage's registers
-  take the next state for ready low and high from logic that does not
-  depend on the port, and ``m_axis_tready`` selects between them at the
-  registers. The port's behaviour stays as *Yser-TQR interface*, Output
-  stream, gives it.
-- The sequencer's west control into ``ctl_refl``, and the scalar unit.
-  Sizing and placement first; the control already leaves a register.
-- The broadcast across the center already has a stage of its own in the
-  edge channel (loop table, 2 cycles), so the loop keeps 20 cycles.
+  file. Sizing and LVT only, since any decode ahead of the first register
+  would lengthen ``ctl_refl`` (design review G7).
+- Tree level 1 into level 2. Most of this miss is the top's clock skew
+  between the two levels' leaves (design review G5), and the tree adders
+  are already 70 to 79% SLVT on release 1.2's top. Placement at 1.000 ns
+  and repair take it first; no retiming is planned.
+- Partition write valid into the stream ports and feeders. The valid
+  arrives from the far partitions across the center and steers the write
+  select and the output drain's bookkeeping. Placement at 1.000 ns first.
+- ``m_axis_tready``. The output stage picks its next word as if the
+  register were free, and ``m_axis_tready`` only decides at the register
+  whether it loads, so the port reaches the 256 data flops through one
+  gate. The port's behaviour stays as *Yser-TQR interface*, Output
+  packets, gives it.
+- ``s_axis_tvalid``. The skid buffer's free slot takes the port's data
+  whenever the port is ready, and a beat is counted only when it is
+  accepted, so the valid reaches the counters and not the 512 data enables.
+- The sequencer's west control into ``ctl_refl``, the broadcast into the
+  partitions, and the scalar unit. Placement at 1.000 ns first; each leaves
+  a register already, and the broadcast's two cycles stay as the loop table
+  gives them (design review G2).
 
 A class that three different, well-founded attempts leave short of 1000
 MHz is listed as open with its best figure, its cause and the cycles that a
@@ -853,10 +863,12 @@ Release 1.2's trees at SS: the partition's insertion is 198 ps with 29.6 ps
 of skew and its port registers lie within 15.1 ps of their mean; the top's
 own registers see 460 ps with 82 ps of skew, and its port registers lie
 within 32.4 ps of their mean. At 1.000 ns the port registers must stay
-within 50 ps (5%), so the top keeps 17.6 ps in hand. The skew bound of the
-tree builder stays at 30 ps. Insertion delay costs no cycle time on
-register-to-register paths, and at the stream ports it moves the mean
-against which both sides count, so the tree is not rebuilt for the grade.
+within 50 ps (5%), so the top keeps 17.6 ps in hand. The constraints derate
+the clock network by 5% like the data, so each path pays about 5% of its
+non-common insertion, 25 to 45 ps on the top's failing classes, and skew
+between leaves adds to that (88.5 ps on the tree's level-1 to level-2
+path). The tree builder's skew bound stays at 30 ps, and the tree is not
+rebuilt for the grade.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -866,9 +878,10 @@ spare, and SLVT is held to the cones of the failing classes.
 
 - Partition: LVT and RVT only. At 1.111 ns it used 13% LVT and 0% SLVT.
 - Top: LVT, RVT and SLVT, as in release 1.2 (9.5% SLVT after routing).
-  SLVT goes only where synthesis or setup repair take it on a failing path:
-  the tree's adders and tau multiply, the scalar unit, the stream ports'
-  handshake logic. Flops, clock buffers and hold buffers stay LVT.
+  SLVT goes where synthesis or setup repair take it on a failing path: the
+  tree's adders and tau multiply, the scalar unit, the stream ports'
+  handshake logic. Clock buffers are LVT; flops and hold buffers are mostly
+  RVT, which keeps hold padding short at FF.
 - The cap of 25% is counted per level on the routed layout. The flow's own
   check stops at 20%, to keep 5 points in hand.
 
@@ -880,7 +893,9 @@ Power and drop
 
 Dynamic power scales with the clock, so release 1.2's 103.6 mW becomes
 about 115 mW at 1000 MHz with the same workload, and the SRAM allowance
-scales to 5.56 and 3.33 mW. The static drop scales alike: 1.28% at the top
+scales to 5.56 and 3.33 mW. Sign-off's drop analysis adds that allowance to
+each SRAM model's own power, about 8.4 mW a tile bank in all, which is
+stricter than the requirement (design review G12). The static drop scales alike: 1.28% at the top
 becomes about 1.42% against 2%, and 0.22% in a partition about 0.25%
 against 1%. The grid does not change.
 

@@ -36,7 +36,7 @@ set scan_chains 2
 
 # CHECKS
 set utilization_max 0.70
-set slvt_share_max 0.25
+set slvt_share_max 0.20                 ;# 5 points under the specification's 25%
 set scan_chain_max 2200                 ;# about 2,000 flops a chain
 
 # CLOCK TREE
