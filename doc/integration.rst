@@ -13,6 +13,29 @@ signoff-top-14 and own-checks-9, commit ffb2c24) and from the hand-off
 folders that release-1.2 wrote from that build, the top's from its ECO'd
 layout.
 
+Release 1.3
+-----------
+
+Release 1.3 adds a 1000 MHz grade. The engine is the same, with the same
+function, cycle counts, pins, pin order, outline and supplies, and each
+level has one layout, built at 1.000 ns and signed off at both 1000 and
+900 MHz. A chip can therefore take this block for either bin. For the chip
+this means:
+
+- Both levels' layouts are new, so their GDS, LEF, Liberty views,
+  netlists and parasitics are new files. Ports, pin shapes, pin order, the
+  outline and the supply pins stay as in release 1.2.
+- Each hand-off folder holds the constraints and timing reports of both
+  grades (``sdc/L_1000_*`` and ``sdc/L_900_*``). The Liberty views, netlist
+  and parasitics serve both, since they do not depend on the period.
+- The stream ports' ready signals are now timed with the router's 440 ps
+  at 1000 MHz as at 900 MHz (444 ps there), like the data.
+- Power scales with the clock, and the drop analysis of the 1000 MHz grade
+  assumes 5.56 mW a tile bank and 3.33 mW for the reflector bank.
+- The behaviour at the ports is release 1.2's, now synthesized with the rest
+  of the RTL. Two cycle-exact changes in the stream ports shorten the
+  handshake paths (*Yser-TQR design review*, G1 and G4).
+
 Release 1.2
 -----------
 
@@ -49,9 +72,9 @@ Hand-off folders
 ----------------
 
 ``make handoff`` writes ``build/handoff/tqr_engine/`` and
-``build/handoff/tqr_slice/``. It takes the views of a level only from a
-sign-off run that passed and that judged the current layout and constraints,
-and stops otherwise. ``make signoff`` calls it after both runs. Each folder
+``build/handoff/tqr_slice/``. It takes the views of a level only from
+sign-off runs of both grades that passed and that judged the current layout
+and constraints, and stops otherwise. ``make signoff`` calls it after both runs. Each folder
 is written anew, and ``manifest.json`` is written last, so a folder without
 one is incomplete. In the table, ``L`` is the level's name.
 
@@ -70,18 +93,18 @@ one is incomplete. In the table, ``L`` is the level's name.
      - Final netlist, as sign-off exported it from the layout, without fill, tap and decap cells
    * - ``L_SS.spef``, ``L_TT.spef``, ``L_FF.spef``
      - Parasitics that sign-off extracted for each corner. ASAP7 has one set of RC rules, so the three files are equal.
-   * - ``sdc/L_MODE_CORNER.sdc``
-     - Constraints for the modes ``func`` and ``shift`` at each corner, standing alone
-   * - ``reports/L_MODE_CORNER.summary.rpt``
+   * - ``sdc/L_GRADE_MODE_CORNER.sdc``
+     - Constraints for each grade (``1000``, ``900``), the modes ``func`` and ``shift`` and each corner, standing alone
+   * - ``reports/L_GRADE_MODE_CORNER.summary.rpt``
      - Files read, name and gap checks, worst slack, TNS, electrical violators, clock latency and leakage
-   * - ``reports/L_MODE_CORNER.setup.rpt``, ``.hold.rpt``
+   * - ``reports/L_GRADE_MODE_CORNER.setup.rpt``, ``.hold.rpt``
      - Ten worst setup or hold paths, with the clock paths expanded
    * - ``scan/L_chains.csv``
      - Each chain's scan-in and scan-out port, length and inversions
    * - ``scan/L_flops.csv``
      - Each chain's flops in order from scan-in, with the inversions between each flop and scan-out
    * - ``manifest.json``
-     - Size and SHA-256 of every file, the commit and whether the tree was clean, the sign-off run with its verdict, and both timers' worst slacks
+     - Size and SHA-256 of every file, the commit and whether the tree was clean, the sign-off run of each grade with its verdict, and both timers' worst slacks
 
 ``build/handoff/integration_tables.rst`` holds the generated tables of these
 notes, and ``build/handoff/logs/`` the log of every step.
@@ -111,7 +134,7 @@ parasitics, with the arrival at that register added in as a number.
      - ``scan_en``
      - Timed
    * - ``func``
-     - 1,111 ps
+     - 1,000 ps (1000 MHz grade) or 1,111 ps (900 MHz grade)
      - 0 (case analysis)
      - Functional paths
    * - ``shift``
@@ -123,7 +146,8 @@ Both modes have 33 ps of setup and 8 ps of hold uncertainty, 5% early and
 late derates on cells and nets, and 10% on the SRAMs. The inputs are driven
 by ``BUFx4_ASAP7_75t_R``, and the outputs carry 5 fF at the top and 8 fF in
 the partition. The port budgets are the specification's (*Yser-TQR engine
-specification*, Partition budgets, and the 440 ps of the stream ports).
+specification*, Partition budgets, and the 440 ps of both stream ports, their
+ready signals included).
 
 Timing reports
 --------------

@@ -90,6 +90,16 @@ and the next configuration waits until the engine is idle. With the input
 port of release 1.1, which held such a configuration, the unit bench
 stalls and the errors run fails (``make bad-bench-busy``).
 
+Release 1.3 reworks two handshake paths without a change of cycle
+behaviour: the input skid buffer's free slot takes the port's data whenever
+the port is ready, and the output stage chooses its next word before
+``m_axis_tready`` decides whether it loads. The bench's twelve runs, every
+unit bench, coverage and the mutant draw passed on the reworked RTL, with
+the same two survivors (100 and 105) and the same figures (553 and 20
+cycles, 37 cycles a tile at the input port's unit bench, 2,293 cycles for
+the output port's drain). Both levels are signed off at 1000 and 900 MHz
+with the same bench, since the bench runs at each configuration's period.
+
 Other checks
 ------------
 
@@ -100,7 +110,8 @@ Other checks
   runs on the RTL, and on the final netlists in ``make signoff``.
 - Scan flush through every chain of both levels, flat timing across the
   hierarchy and the clock report at the port registers, on the routed
-  levels in ``make signoff``. Each of these, and the floorplan check, was
+  levels in ``make signoff``. Flat timing and the clock report run at both
+  grades' periods, each on that grade's sign-off runs. Each of these, and the floorplan check, was
   seen to fail on a bad input made from real results (``make bad-inputs``,
   record own-checks-3). The bench's exact panel latencies fail on a kernel
   list with one zero-sigma column more or less than the model found, at the
@@ -108,13 +119,14 @@ Other checks
   (record bench-3). ``test=upper`` fails on an RTL copy whose reflector
   bank loses address bit 7, and ``test=reverse`` on one whose scoreboard
   orders the updates of a tile by tile state alone (record bench-4).
-- ``make handoff`` takes a level's views only from a sign-off run that
-  passed on the current layout and constraints, and its timing reports,
+- ``make handoff`` takes a level's views only from sign-off runs of both
+  grades that passed on the current layout and constraints, and its timing reports,
   read from the hand-off folder alone, fail on a missing file, an
   unmatched constraint name, a loaded net without parasitics or a
   constraint gap. ``make bad-handoff`` shows each of these checks and the
   scan chain tracing failing on a broken copy (record handoff-1).
-- The floorplan check holds the placed design to its outline, utilization,
+- The floorplan check holds the placed design to its outline (the
+  partition to its frozen one), utilization,
   SLVT share, keep-outs, taps, pin sides, layers and order, macro order and
   orientation, scan chains and routing layers.
 - The edge check holds each routed level's GDS to the shapes that its
@@ -600,6 +612,20 @@ Other gaps:
   grow to 24 at most at the full update rate, and only with a new issue
   order (specification, Reflector loop). Placement needed none of the
   reserve, so no padded build was made. A tile size of 8 is not built.
+
+Gaps of the 1000 MHz grade:
+
+- The partition's port shares do not add up with the top-side delays of the
+  routed tops (up to 800 ps for the far groups), so a partition that used
+  its allowed inside time would pass its own sign-off and fail flat timing.
+  Flat timing at both periods runs on every layout and is the check that
+  the two sides fit (design review G3).
+- The top's own clock skew is about 81 ps, against the tree builder's bound
+  of 30 ps (design review G5). The tree's level-1 to level-2 paths pay for
+  it and still meet 1.000 ns.
+- The two handshake restructures keep the cycle behaviour by the bench's
+  runs, the unit benches and the mutant draw. No sequential equivalence
+  proof between the old and new stream units was run.
 
 Gaps of release 1.2's change:
 

@@ -23,13 +23,8 @@ frozen script (``make eco-synth``, 7 s, 47,192 cells against release 1.1's
 The equivalence checker, run on release 1.1's final netlist against the
 patched RTL, stopped after 79 s with the designs different at
 ``s_axis_tready`` in frame 18, and left two compare points undecided, the
-registers that the change touches::
-
-    why the designs differ at s_axis_tready in frame 18; suspect cell _055403_ (AND2x2_ASAP7_75t_R)
-    ladder: budget-exhausted: 2 compare points are not decided: _11669_[3]@1, _11660_[0]@1
-
-``_11669_`` is ``u_stream_in.checked_error`` and ``_11660_`` is
-``u_stream_in.ready_q`` in its reference netlist. Both netlists were then
+registers that the change touches: ``u_stream_in.checked_error`` bit 3 and
+``u_stream_in.ready_q`` (its messages are quoted in ``tools/README.rst``). Both netlists were then
 read cone by cone at these registers:
 
 .. list-table::
@@ -155,8 +150,7 @@ Proofs and checks
 - The equivalence checker proved the ECO'd netlist equal to the patched RTL
   in 7 s (``make eco-equiv``), with the patched synthesis's stages as
   hints. With release 1.1's synthesis's stages it ran out of its 900 s
-  budget (``INCONCLUSIVE (exit 2): budget-exhausted ... no relation between
-  the registers was found``), since those stages pair the released netlist
+  budget without finding a relation between the registers, since those stages pair the released netlist
   with the released RTL. Without hints one run proved it in 15 s and three
   others, one with the reset named, ended without an answer after 9 to 13
   minutes. ``make bad-eco-equiv`` runs the released netlist against the

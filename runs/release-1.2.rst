@@ -56,7 +56,6 @@ Lines from the make log::
     flat timing func FF: hold worst 12.6 ps, total 0.0 ps
     scan tqr_engine final: 24 chains pass
     seam PASS: 0 seam markers, 0 net faults, 636 s
-    tqr_engine final: exit 0 after 9 s, Verdict: EQUIVALENT (exit 0)
 
 The sign-off logs are excerpted in ``runs/slice_full_12_signoff.txt`` and
 ``runs/top_busy_14_signoff.txt``.

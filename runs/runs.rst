@@ -17,7 +17,10 @@ grid, signoff-slice-10, signoff-top-11 and own-checks-7 from release-1.0, and
 signoff-slice-11, signoff-top-12 and own-checks-8 from release-1.1.
 eco-busy-1 and signoff-top-13 are the ECO of release 1.2 on the dev build,
 and signoff-slice-12, signoff-top-14 and own-checks-9 come from
-release-1.2.
+release-1.2. signoff-slice-13 and signoff-top-15 are fold-1, the folded
+sources at 900 MHz; grade-1 and grade-2 are the 1000 MHz grade's layouts,
+and signoff-slice-14 and -15, signoff-top-16 and -17 and own-checks-10 are
+grade-2's runs at 1000 and 900 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -481,3 +484,31 @@ release-1.2.
      -
      - 0 seam markers in 66 windows along the seam
      -
+   * - signoff-slice-13
+     - ``tqr_slice``
+     - fold-1, 900 MHz: release 1.2's partition with the folded bench, SIGNOFF PASS
+     - +37.4
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 3,479.2
+   * - signoff-top-15
+     - ``tqr_engine``
+     - fold-1, 900 MHz: the folded top laid out anew; timing, routing, DRC, LVS, power and drop pass; exceptions and levels failed on sources edited during the run, record on the new layout
+     - +66.8
+     - 0
+     - +10.5
+     - 0 after detailed route
+     - 0 judged markers
+     - 9,876.2 (own cells)
+   * - grade-1
+     - both
+     - 1000 MHz, flow unchanged: routed; partition sign-off failed on its grown outline (5,751.9 um2)
+     - +32.1 (partition, sign-off), +4.6 (top, flow)
+     - 0
+     - +12.0 (partition)
+     - 0
+     - 0 (partition)
+     - 3,578.0 (partition)
+
