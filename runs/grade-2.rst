@@ -39,6 +39,7 @@ Each level was signed off at both grades on the same layout, with
     SIGNOFF PASS tqr_slice_1000: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS tqr_slice: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS tqr_engine_1000: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS tqr_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -67,8 +68,42 @@ Each level was signed off at both grades on the same layout, with
      - +31.1 / +19.4 / +12.4
      - 115.55
      - 1.42%
+   * - signoff-top-17
+     - ``tqr_engine``
+     - +168.8 / +305.5 / +366.0
+     - +31.1 / +19.4 / +12.4
+     - 104.05
+     - 1.28%
 
 The slacks are those of the functional mode; shift has over 4 ns of setup
 and the same hold. The partition uses no SLVT cell. The top's clock
 reaches its own registers at 415 ps on average at SS with 81.4 ps of skew,
 and its port registers lie within 27.2 ps of their mean, against 50 ps.
+
+Hand-off and own checks
+-----------------------
+
+``make handoff`` wrote both folders with constraints and timing reports of
+each grade, and ``make -k own-checks`` (own-checks-10) passed::
+
+    scan tqr_slice final: 2 chains pass
+    scan tqr_engine final: 24 chains pass
+    flat timing 1000 MHz func SS: setup worst 36.1 ps, total 0.0 ps
+    flat timing 1000 MHz func FF: hold worst 12.4 ps, total 0.0 ps
+    flat timing 900 MHz func SS: setup worst 147.1 ps, total 0.0 ps
+    flat timing 900 MHz func FF: hold worst 12.4 ps, total 0.0 ps
+    check PASS   outline                            die 140.928 x 40.128 um, frozen at 140.928 x 40.128 um
+    check PASS   slvt_share                         0.0% of 22520 cells, at most 20%
+    check PASS   slvt_share                         4.9% of 70275 cells, at most 20%
+    PASS reset of 4 cycles, 37 output beats after 1879 cycles
+    seam PASS: 0 seam markers, 0 net faults, 694 s
+
+Flat timing reads 21.7 ps less setup than the top's own run at 1.000 ns,
+because it times the paths inside the partitions and the top's paths into
+them together. At SS the top's own port registers lie within 27.2 ps of
+their mean and the partitions' within 8.9 ps, against 50 ps.
+
+The first ``--record`` rows of the partition's and the 1000 MHz top's
+configurations were lost when the working copy of ``runs/signoff.csv`` was
+reset by mistake, so those three runs were made again with ``--record``
+into folders of their own, on the same layouts.

@@ -511,4 +511,49 @@ grade-2's runs at 1000 and 900 MHz.
      - 0
      - 0 (partition)
      - 3,578.0 (partition)
+   * - signoff-slice-14
+     - ``tqr_slice``
+     - grade-2, 1000 MHz: SIGNOFF PASS (``tqr_slice_1000``)
+     - +43.2
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 3,563.6
+   * - signoff-slice-15
+     - ``tqr_slice``
+     - grade-2, 900 MHz on the same layout: SIGNOFF PASS (``tqr_slice``)
+     - +154.2
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 3,563.6
+   * - signoff-top-16
+     - ``tqr_engine``
+     - grade-2, 1000 MHz: SIGNOFF PASS (``tqr_engine_1000``)
+     - +57.8
+     - 0
+     - +12.4
+     - 0 after detailed route
+     - 0
+     - 9,651.5 (own cells)
+   * - signoff-top-17
+     - ``tqr_engine``
+     - grade-2, 900 MHz on the same layout: SIGNOFF PASS (``tqr_engine``)
+     - +168.8
+     - 0
+     - +12.4
+     - 0 after detailed route
+     - 0
+     - 9,651.5 (own cells)
+   * - own-checks-10
+     - both
+     - grade-2: scan flush, flat timing and clock report at both periods, four-state reset, floorplan, edge and seam checks, hand-off folders of both grades
+     - +36.1 (flat, 1000 MHz)
+     - 0 (flat)
+     - +12.4 (flat, FF)
+     -
+     - 0 seam markers in 66 windows along the seam
+     -
 
