@@ -47,7 +47,7 @@ $(2)/1_synth.v: $(2)/synth.stamp
 	$$(call run,$(1),1_synth,$(SYNTH_RUN) tools/synth.tcl)
 
 $(2)/floorplan.stamp: STAMP_INPUTS = $(2)/1_synth.v flow/floorplan.tcl flow/scan.tcl $(PLATFORM) \
-    flow/$(1).cfg.tcl constraints/$(1).sdc $(3)
+    flow/$(1).cfg.tcl $(wildcard flow/$(1)_pins.tcl) constraints/$(1).sdc $(3)
 $(2)/floorplan.stamp: $(2)/1_synth.v $(3)
 $(2)/2_floorplan.odb: $(2)/floorplan.stamp
 	$$(call run,$(1),2_floorplan,$(FLOORPLAN_RUN) flow/floorplan.tcl)

@@ -17,13 +17,6 @@ proc um {value} { ord::microns_to_dbu $value }
 proc microns {value} { ord::dbu_to_microns $value }
 proc snap {value step} { expr {round(double($value) / $step) * $step} }
 proc snap_up {value step} { expr {ceil(double($value) / $step - 1e-9) * $step} }
-proc ports_matching {pattern} {
-    set names {}
-    foreach term [[ord::get_db_block] getBTerms] {
-        if {[string match $pattern [$term getName]]} { lappend names [$term getName] }
-    }
-    return $names
-}
 
 if {$level eq "partition"} {
     # CELL AREA WITH SCAN
@@ -169,29 +162,23 @@ if {$level eq "partition"} {
     }
 } else {
     # PINS
-    # Stream, clock and reset in the middle third of the north edge, streams either side of the clock
-    set third [expr {$die_width / 3}]
-    set center [expr {$die_width / 2}]
-    set_io_pin_constraint -pin_names [ports_matching s_axis_*] -region top:$third-[expr {$center - 2}]
-    set_io_pin_constraint -pin_names {clk rst_n} -region top:[expr {$center - 2}]-[expr {$center + 2}]
-    set_io_pin_constraint -pin_names [ports_matching m_axis_*] -region top:[expr {$center + 2}]-[expr {2 * $third}]
-    foreach bus {s_axis_tdata m_axis_tdata} {
-        set bits [lsort -command {apply {{a b} { expr {[port_index $a] - [port_index $b]} }}} [ports_matching ${bus}*]]
-        set_io_pin_constraint -group -order -pin_names $bits
+    # The chip's router row and the engines above and below are built against the pin places of
+    # release 1.2, so every signal pin is placed where that release had it, from a table that
+    # flow/pin_table.py wrote from its abstract. The pin placer would move them with the netlist.
+    # The boxes go straight into the database, since place_pin rounds a box that is an odd number
+    # of grid steps high about its centre and pushed these 1 nm beyond the die.
+    source flow/tqr_engine_pins.tcl
+    set tech [$db getTech]
+    foreach {name layer x0 y0 x1 y1} $top_pins {
+        set term [$block findBTerm $name]
+        if {$term eq "NULL"} { error "floorplan: no port $name for its pin" }
+        set pin [odb::dbBPin_create $term]
+        odb::dbBox_create $pin [$tech findLayer $layer] [um $x0] [um $y0] [um $x1] [um $y1]
+        $pin setPlacementStatus FIRM
     }
-
-    # Scan between the partitions and the middle third, by the side of the chains' slices
-    set west {scan_en}
-    set east {}
-    foreach term [$block getBTerms] {
-        set name [$term getName]
-        if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
-        if {[port_index $name] in $scan_west_bits} { lappend west $name } else { lappend east $name }
-    }
-    set_io_pin_constraint -pin_names $west -region top:[expr {$slice_width + 4}]-[expr {$third - 4}]
-    set_io_pin_constraint -pin_names $east -region top:[expr {2 * $third + 4}]-[expr {$die_width - $slice_width - 4}]
-    place_pins -hor_layers M4 -ver_layers $pin_layers_north \
-        -exclude left:* -exclude right:* -exclude bottom:*
+    set placed [expr {[llength $top_pins] / 6}]
+    set ports [llength [lsearch -all -inline -not -regexp [lmap term [$block getBTerms] { $term getSigType }] {POWER|GROUND}]]
+    if {$placed != $ports} { error "floorplan: $placed pins in the table, $ports signal ports" }
 
     # FEEDER GUIDES
     # Each feeder's registers are kept to a full-height lane along its bank's pins, the half of the

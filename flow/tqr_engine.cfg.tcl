@@ -35,11 +35,6 @@ set macro_halo 2.0
 # on M5 next to them left spacing faults that no route could mend.
 set pin_layers_north {M7}
 
-# Stream, clock and reset in the middle third of the north edge. Scan pins go on the north edge
-# between the partitions and the middle third: chains of slices 0 to 3 and top chains 16 to 19
-# on the west, the rest on the east.
-set scan_west_bits {0 1 2 3 4 5 6 7 16 17 18 19}
-
 # Guides for the data flow: each feeder's registers in a lane along its bank's pins
 set feeder_pattern {*u_feeder*}
 
