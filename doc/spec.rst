@@ -599,6 +599,11 @@ holds the nine SRAMs in one row.
   M5 VSS straps and M9 straps of both meet at the same x. No shape reaches
   beyond the north, west or east edge. What crosses the south edge is
   listed in the *Yser-TQR integration notes*, Outline and abutment.
+- Pins. The top's pins sit on M7 along the north edge: scan between the
+  partitions and the middle third, streams, clock and reset in the middle
+  third. Their places are frozen at release 1.2's, because the router row
+  and the column are built against them, and the floorplan script places
+  each from a table of those boxes.
 
 Partition budgets
 -----------------
@@ -856,7 +861,8 @@ A class that three different, well-founded attempts leave short of 1000
 MHz is listed as open with its best figure, its cause and the cycles that a
 fix would cost. None was needed: the first layouts at 1.000 ns met every
 class inside the partition, and with the two handshake restructures the
-top's routed worst endpoint at SS kept +57.8 ps in sign-off (run grade-2).
+top's routed worst endpoint at SS kept +57.8 ps in sign-off (run grade-2),
+and +53.1 ps with the pins at release 1.2's places (release-1.3).
 
 Clock tree
 ~~~~~~~~~~

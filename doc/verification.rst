@@ -620,8 +620,8 @@ Gaps of the 1000 MHz grade:
   its allowed inside time would pass its own sign-off and fail flat timing.
   Flat timing at both periods runs on every layout and is the check that
   the two sides fit (design review G3).
-- The top's own clock skew is about 81 ps, against the tree builder's bound
-  of 30 ps (design review G5). The tree's level-1 to level-2 paths pay for
+- The top's own clock skew is 68.6 ps at SS in release-1.3, against the
+  tree builder's bound of 30 ps (design review G5). The tree's level-1 to level-2 paths pay for
   it and still meet 1.000 ns.
 - The two handshake restructures keep the cycle behaviour by the bench's
   runs, the unit benches and the mutant draw. No sequential equivalence

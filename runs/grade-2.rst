@@ -107,3 +107,17 @@ The first ``--record`` rows of the partition's and the 1000 MHz top's
 configurations were lost when the working copy of ``runs/signoff.csv`` was
 reset by mistake, so those three runs were made again with ``--record``
 into folders of their own, on the same layouts.
+
+On the same layouts at commit a2abb03, ``make -k bad-bench bad-bench-busy
+bad-floorplan bad-handoff bad-flat bad-clock bad-scan bad-edges`` made
+every bad input fail as it must, among them the floorplan check's new
+``outline`` item on a die one row taller, the hand-off checks on the
+grade-named constraint files, and flat timing and the clock report at the
+1000 MHz period::
+
+    bad input, floorplan check, outline: check FAIL   outline                            die 140.928 x 40.398 um, frozen at 140.928 x 40.128 um
+    bad input, flat timing: the check failed as it must: flat timing 1000 MHz func SS: FAIL, paths in build/flow/bad_inputs/flat/flat/flat_1000_func_SS.setup.rpt
+    bad input, clock report: the check failed as it must: clock report tqr_slice 1000 MHz SS: FAIL, port registers over 50.0 ps from their mean in own
+
+The seam's bad inputs and the proofs' bad inputs were not run again, since
+neither check changed.

@@ -20,7 +20,9 @@ and signoff-slice-12, signoff-top-14 and own-checks-9 come from
 release-1.2. signoff-slice-13 and signoff-top-15 are fold-1, the folded
 sources at 900 MHz; grade-1 and grade-2 are the 1000 MHz grade's layouts,
 and signoff-slice-14 and -15, signoff-top-16 and -17 and own-checks-10 are
-grade-2's runs at 1000 and 900 MHz.
+grade-2's runs at 1000 and 900 MHz. grade-3 puts the top's pins back where
+release 1.2 had them, and signoff-slice-16 and -17, signoff-top-18 and -19
+and own-checks-11 come from release-1.3.
 
 .. list-table::
    :header-rows: 1
@@ -553,6 +555,60 @@ grade-2's runs at 1000 and 900 MHz.
      - +36.1 (flat, 1000 MHz)
      - 0 (flat)
      - +12.4 (flat, FF)
+     -
+     - 0 seam markers in 66 windows along the seam
+     -
+   * - grade-3
+     - ``tqr_engine``
+     - 1000 MHz, top pins from release 1.2's table: routed, flow's report (sign-off in release-1.3)
+     - +42.0
+     - 0
+     - +12.5
+     - 55 cells over the adjusted capacity at global route
+     - 0 router violations after detailed route
+     - 78,863 (design, flow's report)
+   * - signoff-slice-16
+     - ``tqr_slice``
+     - release-1.3 from a clean checkout, 1000 MHz: SIGNOFF PASS with the release bars, ``lock`` judged
+     - +43.2
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 3,563.6
+   * - signoff-slice-17
+     - ``tqr_slice``
+     - release-1.3, 900 MHz on the same layout: SIGNOFF PASS with the release bars
+     - +154.2
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 3,563.6
+   * - signoff-top-18
+     - ``tqr_engine``
+     - release-1.3, 1000 MHz: SIGNOFF PASS with the release bars, ``lock``, ``levels`` and ``record`` judged, hand-off folders
+     - +53.1
+     - 0
+     - +12.2
+     - 0 after detailed route
+     - 0
+     - 9,688.1 (own cells)
+   * - signoff-top-19
+     - ``tqr_engine``
+     - release-1.3, 900 MHz on the same layout: SIGNOFF PASS with the release bars
+     - +164.1
+     - 0
+     - +12.2
+     - 0 after detailed route
+     - 0
+     - 9,688.1 (own cells)
+   * - own-checks-11
+     - both
+     - release-1.3: scan flush, flat timing and clock report at both periods, four-state reset, floorplan, edge and seam checks
+     - +36.1 (flat, 1000 MHz)
+     - 0 (flat)
+     - +12.2 (flat, FF)
      -
      - 0 seam markers in 66 windows along the seam
      -
