@@ -156,7 +156,7 @@ and the boundary budgets at SS and FF through it.
    * - G2
      - ``u_reduce.bcast_east_data[14]`` into ``u_slice[4]/bcast_data[14]`` misses by 17.5 ps at 1.000 ns on release 1.2's top, whose broadcast registers stand at the middle column's south edge, 771 ps from the partition pin; the plan gave no fix, and a stage here would change the loop
      - serious
-     - No stage is added. The grade's placement, timed at 1.000 ns, takes the broadcast registers toward their partitions; the class is tracked in every run, and flat timing at both periods judges the whole path
+     - No stage is added. On the grade's layouts, placed and repaired at 1.000 ns, no partition input comes within 30 ps of failing (path classes of run grade-2), and flat timing at both periods judges the whole path on every layout
      - Path classes and flat timing of run grade-2
    * - G3
      - The partition's port shares assume 91 to 243 ps of top-side delay; release 1.2's top measures 693 to 800 ps for ``ctl_refl``, ``bcast_data`` and ``bank_wr_valid``, so a partition that used its allowed inside time would pass its own sign-off and fail flat
