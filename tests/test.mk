@@ -1,8 +1,8 @@
 # TESTS
 # The test command of the project: the model's checks, the unit benches, the bench with coverage
-# and mutants, the bench's long run, both levels through placement with their early sign-off and floorplan check,
-# equivalence of the placed netlists, the four-state reset simulation and the proofs of the mutant
-# survivors.
+# and mutants, the lock, design and bench checks of every configuration, the bench's long run, both
+# levels through placement with their early sign-off and floorplan check, equivalence of the placed
+# netlists, the four-state reset simulation and the proofs of the mutant survivors.
 
 .PHONY: test test-model test-units test-bench test-long equiv xprop
 
@@ -53,7 +53,6 @@ SEAM = $(call seam_command,$(BUILD))
 # Each grade's flat timing and clock report read that grade's sign-off runs, at its period. The
 # runs extract the same layouts.
 GRADES       := 1000 900
-grade_period  = $(if $(filter 900,$(1)),1111,1000)
 grade_runs    = $(if $(filter 900,$(1)),SIGNOFF_SLICE_RUN=slice_full SIGNOFF_TOP_RUN=top_full,SIGNOFF_SLICE_RUN=slice_1000 SIGNOFF_TOP_RUN=top_1000)
 grade_env     = GRADE=$(1) CLOCK_PERIOD_PS=$(call grade_period,$(1)) $(call grade_runs,$(1))
 
