@@ -31,8 +31,10 @@ this means:
   and parasitics serve both, since they do not depend on the period.
 - The stream ports' ready signals are now timed with the router's 440 ps
   at 1000 MHz as at 900 MHz (444 ps there), like the data.
-- Power scales with the clock, and the drop analysis of the 1000 MHz grade
-  assumes 5.56 mW a tile bank and 3.33 mW for the reflector bank.
+- Power scales with the clock: the engine draws 116.3 mW at 1000 MHz and
+  104.7 mW at 900 MHz at the sustained workload (TT), and the drop analysis
+  of the 1000 MHz grade assumes 5.56 mW a tile bank and 3.33 mW for the
+  reflector bank (Power and supply).
 - The behaviour at the ports is release 1.2's, now synthesized with the rest
   of the RTL. Two cycle-exact changes in the stream ports shorten the
   handshake paths (*Yser-TQR design review*, G1 and G4).
@@ -153,7 +155,7 @@ ready signals included).
 Timing reports
 --------------
 
-The reports of each mode and corner are written from the folder's netlist,
+The reports of each grade, mode and corner are written from the folder's netlist,
 parasitics, constraints and timing views alone, with the kit's cells and
 SRAM views by path. The top reads the partition's timing view from the
 partition's folder. ``make handoff`` fails on any of these:
