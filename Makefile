@@ -244,11 +244,13 @@ top-abstract: $(TOP_VIEWS)
 # each grade, the scan chains and a manifest. Each folder is written anew, so that no file of an
 # earlier run stays in it.
 HANDOFF         := build/handoff
-HANDOFF_GRADES  := 1000 900
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_THREADS ?= 3
-grade_period     = $(if $(filter 900,$(1)),1111,1000)
+
+# The speed grades, each by its clock period in ps; the own checks use them too
+GRADES       := 1000 900
+grade_period  = $(if $(filter 900,$(1)),1111,1000)
 
 # One session a step: $(1) design, $(2) log name, $(3) script, with GRADE, CLOCK_PERIOD_PS,
 # SIGNOFF_MODE and CORNER from the shell
@@ -271,7 +273,7 @@ handoff-$(1): $(2)/8_final.gds $(2)/abstract/$(1).lef $(foreach corner,$(HANDOFF
 	    cp $(2)/abstract/$(1)_$$$$corner.lib $(HANDOFF)/$(1)/ && \
 	    cp $(3)/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef || exit 1; \
 	done
-	@$(foreach grade,$(HANDOFF_GRADES),for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	@$(foreach grade,$(GRADES),for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	    echo "$(1): constraints and timing, $(grade) MHz $$$$mode $$$$corner"; \
 	    export GRADE=$(grade) CLOCK_PERIOD_PS=$(call grade_period,$(grade)) SIGNOFF_MODE=$$$$mode CORNER=$$$$corner; \
 	    $(call handoff_step,$(1),sdc_$(grade)_$$$${mode}_$$$$corner,flow/handoff_sdc.tcl); \

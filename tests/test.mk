@@ -52,7 +52,6 @@ SEAM = $(call seam_command,$(BUILD))
 
 # Each grade's flat timing and clock report read that grade's sign-off runs, at its period. The
 # runs extract the same layouts.
-GRADES       := 1000 900
 grade_runs    = $(if $(filter 900,$(1)),SIGNOFF_SLICE_RUN=slice_full SIGNOFF_TOP_RUN=top_full,SIGNOFF_SLICE_RUN=slice_1000 SIGNOFF_TOP_RUN=top_1000)
 grade_env     = GRADE=$(1) CLOCK_PERIOD_PS=$(call grade_period,$(1)) $(call grade_runs,$(1))
 
