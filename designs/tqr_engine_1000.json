@@ -47,7 +47,8 @@
       "+test=reset_in",
       "+test=reset_kernel",
       "+test=reset_out",
-      "+test=reset_power"
+      "+test=reset_power",
+      "+test=late"
     ]
   },
   "spec": "doc/spec.rst",

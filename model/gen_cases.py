@@ -442,9 +442,19 @@ def upper():
     return case
 
 
+def late():
+    # Four 2x24 matrices in row order. The bench holds tile (1,0) of each back and sends it
+    # shortly before GEQRT(0) completes, each time a little earlier, so that TSQRT(1,0) must go
+    # ahead of the update kernels that are ready then.
+    case = Case("late", 10)
+    for _ in range(4):
+        case.matrix("random", 2, 24, mixed_tiles(case, 2, 24), trace=True, flags=(False, False, False))
+    return case
+
+
 def main():
     start = time.time()
-    for build in (workload, reverse, edge, errors, onetile, dense, tall, upper, busy):
+    for build in (workload, reverse, edge, errors, onetile, dense, tall, upper, busy, late):
         build().write()
     print("%.1f s" % (time.time() - start))
 

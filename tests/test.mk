@@ -113,7 +113,8 @@ bad-inputs: bad-bench bad-bench-busy bad-scan bad-flat bad-clock bad-floorplan b
 # found, on the port timing of test=onetile and on the trace records of test=tall, an RTL copy
 # that dispatches while the trace queue is full, one whose reflector bank loses address bit 7,
 # one whose scoreboard orders the updates of a tile by tile state alone, one that ranks kernels by a
-# stale top-tile count, one that dispatches into a full output buffer, FMAs that miscount the
+# stale top-tile count, one that leaves an arriving tile's kernel to the scan, one that dispatches
+# into a full output buffer, FMAs that miscount the
 # addend's trailing zeros, and a scale multiplier whose zero test reads exponent 1
 bad-bench:
 	rm -rf $(BAD)/bench && mkdir -p $(BAD)/bench/cases
@@ -136,6 +137,11 @@ bad-bench:
 	python3 tests/bad_inputs/stale_top_count.py rtl $(BAD)/bench/rtl_top_count
 	$(EXPECT_FAILURE) "bench, dispatch priority" "UNMQR[(]0,1[)] dispatched at [0-9]+ ahead of TSQRT[(]2,0[)]" $(BAD)/bench/priority.log \
 	    env RTL_DIR=$(BAD)/bench/rtl_top_count BENCH_DIR=$(BAD)/bench/out_priority tests/bench/run_bench.sh dense
+	python3 tests/bad_inputs/skip_arrival_check.py rtl $(BAD)/bench/rtl_arrival
+	$(EXPECT_FAILURE) "bench, dispatch from idle" "GEQRT[(]0[)] dispatched at [0-9]+, [0-9]+ cycles after the last beat" $(BAD)/bench/arrival_idle.log \
+	    env RTL_DIR=$(BAD)/bench/rtl_arrival BENCH_DIR=$(BAD)/bench/out_arrival tests/bench/run_bench.sh dense
+	$(EXPECT_FAILURE) "bench, late panel tile" "UNMQR[(]0,1[)] dispatched at [0-9]+ ahead of TSQRT[(]1,0[)]" $(BAD)/bench/arrival_late.log \
+	    env RTL_DIR=$(BAD)/bench/rtl_arrival BENCH_DIR=$(BAD)/bench/out_arrival tests/bench/run_bench.sh late
 	python3 tests/bad_inputs/ignore_trace_room.py rtl $(BAD)/bench/rtl_room
 	$(EXPECT_FAILURE) "bench, full trace queue in test=upper" "TSQRT[(]5,0[)] dispatched at [0-9]+ while the trace queue was full" $(BAD)/bench/room.log \
 	    env RTL_DIR=$(BAD)/bench/rtl_room BENCH_DIR=$(BAD)/bench/out_room tests/bench/run_bench.sh upper

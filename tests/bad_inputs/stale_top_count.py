@@ -7,7 +7,7 @@ from rtl_copy import edit
 
 source, target = sys.argv[1:3]
 path = edit(source, target, "tqr_scoreboard.sv",
-            r"\(read_index == run_top\)",
-            "({read_index[5:3], 1'b1, read_index[1:0]} == run_top)",
+            r"\(index == run_top\)",
+            "({index[5:3], 1'b1, index[1:0]} == run_top)",
             "run_top comparisons")
-print("%s: read_index[2] held high against run_top" % path)
+print("%s: index bit 2 held high against run_top" % path)
