@@ -14,16 +14,18 @@ set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # SCAN ENABLE
+# scan_en is low in functional operation, so the scan-in paths of the muxed flops are not timed
+# there. The shift mode leaves it free, so that its own paths to the scan flops and clock gates
+# are timed at the test clock with their outside delay, together with the shift and capture paths.
 if {$mode eq "func"} {
-    # scan_en is low in functional operation, so the scan-in paths of the muxed flops are not timed here.
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-    # scan_en is high while the chains shift, so only the scan-in paths are timed at the test clock.
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the driver, which would otherwise be counted into every arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # STREAM PORTS
@@ -53,9 +55,9 @@ set control_inputs [get_ports {rst_n scan_in*}]
 set_input_delay {*}$outside -max [expr {0.40 * $period}] $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 
-# In the flow's own mode scan_en gets no outside delay. It only switches with the clock at the
-# shift rate, which the shift mode times, and with 40% of the functional period outside it was the
-# worst path at every repair, which then gave up on the tau multiply behind it.
+# In the flow's own mode scan_en gets no outside delay. It switches only at the shift rate, and the
+# shift mode times it with 40% of the test period outside. With 40% of the functional period it was
+# the worst path at every repair, which then gave up on the tau multiply behind it.
 set scan_enable_delay [expr {$mode eq "flow" ? 0 : 0.40 * $period}]
 set_input_delay {*}$outside -max $scan_enable_delay [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -14,12 +14,11 @@ set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # SCAN ENABLE
+# scan_en is low in functional operation, so the scan-in paths of the muxed flops are not timed
+# there. The shift mode leaves it free, so that its own paths to the scan flops and clock gates
+# are timed at the test clock with their outside delay, together with the shift and capture paths.
 if {$mode eq "func"} {
-    # scan_en is low in functional operation, so the scan-in paths of the muxed flops are not timed here.
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-    # scan_en is high while the chains shift, so only the scan-in paths are timed at the test clock.
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # PORT DRIVERS AND LOADS
