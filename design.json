@@ -42,7 +42,6 @@
       "+test=upper",
       "+test=edge",
       "+test=errors +busy",
-      "+test=onetile",
       "+test=backpressure +seed=1",
       "+test=reset_in",
       "+test=reset_kernel",

@@ -26,9 +26,11 @@ test-bench:
 	$(SIGNOFF_RUN) run signoff/tqr_engine_1000.toml --only lock,design,bench -j 4 --out build/signoff/test_engine_1000
 	$(SIGNOFF_RUN) run signoff/tqr_slice_1000.toml --only lock,design,bench -j 4 --out build/signoff/test_slice_1000
 
-# Testbench runs too long for the sign-off bench's time budget
+# Testbench runs beyond the sign-off bench: tall is too long for its time budget, and onetile
+# stands outside its twelve runs, while reset_power repeats its stimulus on the netlists
 test-long:
 	tests/bench/run_bench.sh tall
+	tests/bench/run_bench.sh onetile
 
 equiv: $(SLICE)/4_place.odb $(TOP)/4_place.odb
 	$(EQUIV_RUN)
