@@ -120,6 +120,8 @@ A configuration is valid when M >= 1, N >= 1 and M*N <= 64.
 Output packets
 --------------
 
+Bits that the tables do not list are zero.
+
 .. list-table:: Result tile packet (33 beats)
    :header-rows: 1
 
@@ -197,7 +199,10 @@ beat (code 6) or a tile's last beat without ``tlast`` (code 7). The input
 port keeps one error record in a slot of its own until the output takes it,
 which the output does between packets, once the beat ahead of it has been accepted.
 While the slot is free, the error is found 0 to 2 cycles after the beat is
-accepted, as the port's two-beat buffer holds it. While the slot is full, the
+accepted, as the port's two-beat buffer holds it, and in state 2 later by the
+cycles that the words ahead of it wait in the write register (at most 10).
+With the output free, the record is offered 2 cycles after the error is
+found. While the slot is full, the
 beat that shows the next error stays in the buffer, and ``s_axis_tready``
 stays low, until the slot is free again. So with ``m_axis_tready`` held low,
 one record waits at the output, a second one in the slot, and a third bad
@@ -226,6 +231,9 @@ acted.
    * - [79:64]
      - Number of kernels run
 
+The flags and the kernel count cover the matrix that the packet closes, and
+each configuration clears them.
+
 Cycles are counted by a 32-bit counter that is cleared by reset and advances
 every cycle. It reads 0 in the first cycle in which ``s_axis_tready`` can be
 high after reset. Every record and the status packet is one beat with ``tlast``
@@ -238,7 +246,10 @@ Matrix life cycle
    error (no configuration).
 2. Loading. A valid configuration starts a matrix. Tile packets are accepted
    in any order. Each tile becomes present when its last beat is accepted, and
-   kernels are dispatched as soon as they are ready. A configuration packet in
+   kernels are dispatched as soon as they are ready. When a kernel completes
+   and another is ready whose tiles have all been present for at least 6
+   cycles, the next one is dispatched in the cycle after the completion
+   cycle, or in the second with trace on. A configuration packet in
    this state is an error (code 8, ``busy``). It is accepted and dropped, an
    error record is sent, and the matrix stays in this state, so the tiles that
    are still missing can follow. A source must send every tile of a matrix
@@ -247,14 +258,16 @@ Matrix life cycle
    every later beat until the engine is idle again. A configuration that
    arrives now, or in state 4, waits on the port and is taken as the first
    packet of state 1. Since no tile can be missing, the wait ends once the
-   status packet has been accepted.
+   status packet has been accepted: the configuration is accepted 3 cycles
+   later.
 4. Draining. After the last kernel completes, the engine sends a result tile
    packet for every tile in index order t = i*N + j. Each tile that holds
    reflectors (j <= i and j < K) is followed by its tau packet. The status
    packet is last, and the engine is idle once it has been accepted.
 
 Trace records (when enabled by the configuration) are sent after each kernel
-completes, and error records when an error is found. Both go out between
+completes, and error records when an error is found. With the output free, a
+trace record is offered 3 cycles after its kernel's completion cycle. Both go out between
 packets and never inside one. While a trace record waits for
 ``m_axis_tready``, at most four more can be queued, and no kernel is
 dispatched while the queue is full.
@@ -305,21 +318,29 @@ Requests that meet
 ------------------
 
 - Stream writes and kernel accesses on one bank in one cycle: the kernel's
-  access wins and the stream word waits in the write register. The input's
-  two-beat buffer absorbs the wait, and ``s_axis_tready`` falls only once
-  that buffer is full. Kernels touch only present tiles, and a stream beat only writes a
-  tile that is not present, so the outcome is the same in either order.
+  access wins and the stream word waits in the write register. A kernel
+  holds a bank for at most 10 consecutive cycles (the head reads of a
+  TSMQR), so in state 2 a word waits at most 10 cycles there, and a beat at
+  most 10 cycles on the port. The input's two-beat buffer absorbs the wait,
+  and ``s_axis_tready`` falls once that buffer is full, and after each
+  packet's last beat until the port has acted on that packet (3 cycles, more
+  in state 2 while its last word waits). Kernels touch only present tiles,
+  and a stream beat only writes a tile that is not present, so the outcome
+  is the same in either order.
 - Stream reads of results never meet kernel accesses, because the drain
   starts after the last kernel.
 - A tile packet during a factorization is accepted while its matrix still
   has tiles outstanding (state 2). A configuration packet in state 2 is
   dropped with error code 8, and one in states 3 and 4 waits.
 - The last beat of a matrix's last tile and the next header can arrive in
-  adjacent cycles. The header is acted on only after that tile has been
-  written and counted, so it sees state 3, and a configuration waits.
-- The order in which kernels are dispatched is free within the dependency
-  rules of the specification. Trace records come in dispatch order, and
-  results do not depend on it.
+  adjacent cycles. ``s_axis_tready`` is low from the cycle after the last
+  tile's last beat, so the next header waits on the port and is acted on in
+  state 1, after the status packet: a configuration starts the next matrix,
+  and a tile gives code 3.
+- An update kernel is never dispatched while a panel kernel is ready whose
+  tiles have all been present for more than 6 cycles. Within a class the
+  order is free. Trace records come in dispatch order, and results do not
+  depend on it.
 
 Reset
 -----
@@ -331,5 +352,6 @@ behind it is in reset. A beat accepted in the cycle in which ``rst_n`` is
 first low is dropped. An output packet cut by reset ends without ``tlast``,
 and records that have not been sent are lost.
 Counting the first cycle in which ``rst_n`` is sampled high as cycle 0, both
-ports stay closed until cycle 4 and then reopen, with the engine idle, the banks' contents undefined, all tiles not
-present and the cycle counter at zero. The minimum reset length is 4 cycles.
+ports are closed in cycles 0 to 3 and open from cycle 4, with the engine
+idle, the banks' contents undefined, all tiles not present and the cycle
+counter at zero. The minimum reset length is 4 cycles.

@@ -84,8 +84,9 @@ Dispatch
 The scoreboard dispatches one ready kernel whenever the sequencer is free.
 Panel kernels (GEQRT, TSQRT) come first, because each column's chain of
 square root and divide is serial and the update kernels of the column wait on
-it. Among kernels of one class the lowest step k wins, then the lowest i, then
-the lowest j. A kernel is dispatched only once all of its input tiles have
+it. An update kernel is never dispatched while a panel kernel is ready whose
+tiles have all been present for more than 6 cycles. Within a class the order
+is free. A kernel is dispatched only once all of its input tiles have
 arrived. Kernels start as soon as they are ready, while later tiles are still
 arriving.
 
