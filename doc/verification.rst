@@ -46,11 +46,13 @@ Testbench runs
    * - ``test=errors +busy`` (release 1.2)
      - The errors run, then five matrices of the busy case, each sent up to a moment under test, reset there, and sent again with its configuration offered in the first cycle after the reset: a configuration in the cycle after the matrix's own; configurations back to back between tiles, malformed ones among them (codes 2 and 7); one before the last tile and the next one in the cycle after the last beat, which must wait through state 3; two bad ones and the next matrix's configuration during the drain (state 4); four with ``m_axis_tready`` held low, so that the port stops behind a full record slot
    * - ``test=onetile``
-     - A 1x1 matrix timed at the ports: 15 chained loops show any extra loop cycle (R3)
+     - A 1x1 matrix timed at the ports: 15 chained loops show any extra loop cycle (R3). Sign-off takes twelve runs at most, so it runs in ``make test-long``, while ``test=reset_power`` sends the same matrix on the netlists
    * - ``test=backpressure +seed=1``
      - Random stalls on both streams, with the next configuration waiting on a stalled drain (S5)
    * - ``test=reset_in``, ``test=reset_kernel``, ``test=reset_out``, ``test=reset_power``
      - Minimum-length resets in an input packet, in a kernel, in an output packet and at power-up, each followed by a beat in the first cycle the port can take it (R4)
+   * - ``test=late``
+     - Four 2x24 matrices, trace on, tiles in row order. The bench holds tile (1,0) of each back and sends it so that its last beat lands 12, 52, 92 and 132 cycles before GEQRT(0) completes, so TSQRT(1,0) is ready at the completion and must go ahead of the update kernels
    * - ``test=tall``
      - A 64x1 matrix, trace on, that fills every tile position and every reflector bank word. Random tiles stand at indices 0, 16, 32, 48 and 63 and the rest are zero, so that most TSQRTs are short. The output stalls for the first 15,000 cycles, so the trace queue fills and holds back a dispatch. About 80,000 cycles, so it runs outside the sign-off bench (``make test-long``)
 
@@ -69,7 +71,11 @@ writes, with each panel kernel, its number of columns whose sigma is zero,
 so the bench checks GEQRT and TSQRT latencies, and the one-tile time at the
 ports, for equality. The bench also checks the dispatch priority of the
 specification (Dispatch): no kernel that was ready, with its tiles present,
-at the previous dispatch may rank above the one dispatched.
+at the previous dispatch may rank above the one dispatched, and no update
+kernel is dispatched while a panel kernel is ready whose tiles were all
+present more than 6 cycles before. In every run with trace on, a kernel
+whose latest tile arrives with the engine idle and the trace queue empty
+must be dispatched exactly 6 cycles after that tile's last beat.
 
 Unit benches
 ------------
@@ -119,6 +125,8 @@ Other checks
   (record bench-3). ``test=upper`` fails on an RTL copy whose reflector
   bank loses address bit 7, and ``test=reverse`` on one whose scoreboard
   orders the updates of a tile by tile state alone (record bench-4).
+  ``test=dense`` and ``test=late`` fail on one whose scoreboard leaves an
+  arriving tile's kernel to its scan (record scoreboard-1).
 - ``make handoff`` takes a level's views only from sign-off runs of both
   grades that passed on the current layout and constraints, and its timing reports,
   read from the hand-off folder alone, fail on a missing file, an

@@ -31,8 +31,10 @@ We read these paths at placement (ideal clocks) and after routing.
   (``The worst path runs from scan_en to u_slice\[7\]/scan_en, with slack
   -38.366`` at placement), and the repair stopped on it
   (``Unable to repair all setup violations``) with the multiply and the loop
-  monitor still open behind it. In the sign-off modes ``scan_en`` is held
-  by case analysis and the shift mode times it at 10 ns.
+  monitor still open behind it. In the sign-off modes of this run
+  ``scan_en`` was held by case analysis, in the shift mode as well, so no
+  sign-off mode timed it. The shift mode has timed it at 10 ns since
+  release 1.4 (record scoreboard-1).
 - Slice 6's write-back valid fans out to the write-data muxes of feeder 6
   through a chain of six ``BUFx3`` stages, and the hold repair had added
   eight buffers (300 ps) in front of the capturing register. Neither the
