@@ -559,6 +559,17 @@ all other inputs free (run formal-1, ``make formal``):
   is hidden only if every kernel loads its operand registers before
   reading them, which is unproved.
 
+Release 1.4's scoreboard adds a fifth survivor with no test that reaches
+it, mutant 106 at the top: the arrival check's test that the matrix is
+active stuck at 1. In the cycle after a tile arrives outside the active
+state the scoreboard is idle or draining, and its restart branch clears the
+choice before the offer is read, so the mutant differs only if a tile
+arrives in the cycle before a configuration starts a matrix. The input port
+never does this, since it acts on a configuration only in state 1, when no
+tile write is in flight, and the scoreboard's unit bench never sends a
+tile in the cycle before ``cfg_valid``. This rests on that reading of the
+two units; no proof was run.
+
 Each proof was seen to end in a counterexample on a bad input
 (``make bad-formal``). With release 1.2's input port in the RTL, the
 default draw numbers the delay line's survivor 105, and the four proofs
