@@ -8,8 +8,36 @@ places 32 copies in a column of strips, each between the NoC router row
 the chip, and the partition for timing through the hierarchy or a rebuild of
 the top.
 
-The figures below come from release-1.3 (commit 5a281b9): its sign-off
+The figures below come from release-1.4 (commit ec66015): its sign-off
 runs of both grades and the hand-off folders that it wrote.
+
+Release 1.4
+-----------
+
+Release 1.4 mends the scoreboard's dispatch, the top's timing views and the
+timing of ``scan_en``. Pins, pin shapes, outline, supplies, cycle counts and
+kernel latencies stay as in release 1.3. For the chip this means:
+
+- A kernel whose last tile arrives with the engine idle is now dispatched 6
+  cycles after that tile's last beat, as specified, where release 1.3 took
+  7 to 85 cycles depending on the shape and the tile's place. A panel
+  kernel whose tile arrives while another kernel runs now goes ahead of the
+  update kernels at the next completion. Results do not change; trace
+  records show the new dispatch cycles (*Yser-TQR interface*, Matrix life
+  cycle and Requests that meet, which now also give the bounds at the
+  ports).
+- The top's Liberty views were written with the constraints' ``BUFx4``
+  driver on every input, the clock included, so each arc counted it. They
+  are now written without it, like the partition's, and their clock-to-output
+  and input arcs are correspondingly shorter. Chip timing of the engine's
+  ports must be redone with the new views.
+- The shift mode now times ``scan_en`` with 40% of the test period outside
+  at the top (50% in the partition), so the hand-off constraints of the
+  shift mode leave it free instead of holding it at 1.
+- The partition's layout is unchanged, with the same sign-off figures as
+  in release 1.3, and its folder has new constraints and reports of the
+  shift mode. The top's GDS, LEF, timing views, netlist and parasitics are
+  new files.
 
 Release 1.3
 -----------
@@ -142,8 +170,8 @@ parasitics, with the arrival at that register added in as a number.
      - Functional paths
    * - ``shift``
      - 10,000 ps
-     - 1 (case analysis)
-     - Shift paths
+     - Free, with the outside delay of the reset and scan ports (40% at the top, 50% in the partition)
+     - Shift and capture paths, and ``scan_en`` to every scan flop and clock gate
 
 Both modes have 33 ps of setup and 8 ps of hold uncertainty, 5% early and
 late derates on cells and nets, and 10% on the SRAMs. The inputs are driven
@@ -166,10 +194,11 @@ partition's folder. ``make handoff`` fails on any of these:
 - a constraint gap, such as a port without delay, an unclocked register, an
   unconstrained endpoint or a loop
 
-The timer of the reports reads setup up to 5 ps below sign-off's timer (at
-SS, and at TT for the top) and hold within 0.6 ps. The manifest gives both.
+In release-1.4 the timer of the reports reads the worst setup at SS 6.9 ps
+below sign-off's timer in the partition and 1.3 ps above it at the top,
+and the worst hold at FF within 0.1 ps. The manifest gives both.
 
-.. list-table:: Worst slack in the functional mode (release-1.3)
+.. list-table:: Worst slack in the functional mode (release-1.4)
    :header-rows: 1
 
    * - Level
@@ -180,16 +209,16 @@ SS, and at TT for the top) and hold within 0.6 ps. The manifest gives both.
      - Hold at FF, sign-off (ps)
    * - ``tqr_engine``
      - 1000 MHz
-     - +52.0
-     - +53.1
-     - +12.2
-     - +12.2
+     - +59.7
+     - +58.4
+     - +12.6
+     - +12.6
    * - ``tqr_engine``
      - 900 MHz
-     - +163.0
-     - +164.1
-     - +12.2
-     - +12.2
+     - +170.7
+     - +169.4
+     - +12.6
+     - +12.6
    * - ``tqr_slice``
      - 1000 MHz
      - +36.3
@@ -593,9 +622,11 @@ grade, and 100 MHz in scan shift. The timing views carry the clock latency
 as minimum and maximum clock tree path tables on ``clk``, and serve both
 grades. The port delays of the constraints count from the mean arrival at
 the registers, and sign-off holds every port register within 5% of the
-period (50 ps at 1000 MHz) of that mean at each corner. In release-1.3 the
-farthest of the top's 800 port registers lay 28.6 ps from it at SS, and the
-farthest of the partition's 10.6 ps.
+period (50 ps at 1000 MHz) of that mean at each corner. In release-1.4 the
+farthest of the top's 800 port registers lay 26.4 ps from it at SS, and the
+farthest of the partition's 10.6 ps. The layout's repair on the routed
+database moves a port register's clock pin to a nearby leaf of its tree
+when it lies more than 30 ps from that mean (record scoreboard-1).
 
 .. list-table:: Clock latency (rising clock, 20 ps slew at ``clk``)
    :header-rows: 1
@@ -607,19 +638,19 @@ farthest of the partition's 10.6 ps.
      - Sign-off mean (ps)
    * - ``tqr_engine``
      - SS
-     - 295.0
-     - 505.4
-     - 475.2
+     - 226.0
+     - 473.6
+     - 422.8
    * - ``tqr_engine``
      - TT
-     - 228.9
-     - 382.8
-     - 353.9
+     - 184.0
+     - 358.5
+     - 315.9
    * - ``tqr_engine``
      - FF
-     - 189.9
-     - 312.0
-     - 285.7
+     - 159.8
+     - 298.1
+     - 255.4
    * - ``tqr_slice``
      - SS
      - 167.9
@@ -667,16 +698,16 @@ assumptions:
      - Worst drop
    * - ``tqr_engine``
      - 1000 MHz
-     - 116.32
-     - 98.95
-     - 1.250
-     - 1.43% (9.98 mV)
+     - 116.78
+     - 98.94
+     - 1.275
+     - 1.43% (10.03 mV)
    * - ``tqr_engine``
      - 900 MHz
-     - 104.75
+     - 105.16
      - 89.11
-     - 1.250
-     - 1.29% (9.00 mV)
+     - 1.275
+     - 1.29% (9.05 mV)
    * - ``tqr_slice``
      - 1000 MHz
      - 3.21
@@ -691,7 +722,7 @@ assumptions:
      - 0.23% (1.58 mV)
 
 Leakage needs no activity, so it is taken from the hand-off timing sessions
-(release-1.3), and is the same at both grades. The partitions' timing views carry no power, so the engine's
+(release-1.4), and is the same at both grades. The partitions' timing views carry no power, so the engine's
 figure adds eight partitions to the top's.
 
 .. list-table:: Leakage
@@ -704,19 +735,19 @@ figure adds eight partitions to the top's.
      - Engine (mW)
    * - SS
      - 0.114
-     - 0.580
+     - 0.700
      - 1.160
-     - 2.652
+     - 2.772
    * - TT
      - 0.010
-     - 0.080
+     - 0.100
      - 1.160
-     - 1.322
+     - 1.342
    * - FF
      - 0.006
-     - 0.050
+     - 0.060
      - 1.160
-     - 1.256
+     - 1.266
 
 Reset
 -----
@@ -730,10 +761,11 @@ Scan
 
 The engine has 24 mux-D chains. Chains 2s and 2s+1 run through partition s,
 and chains 16 to 23 through the top's own flops. Hold ``scan_en`` at 1 to
-shift at up to 100 MHz and at 0 in functional operation. The clock gates take
+shift at up to 100 MHz and at 0 in functional operation. The shift mode
+times ``scan_en`` itself with 40% of the 10 ns period outside. The clock gates take
 their test enable from ``scan_en``, so every flop shifts.
 
-.. list-table:: Chains (release-1.3)
+.. list-table:: Chains (release-1.4)
    :header-rows: 1
 
    * - Chains
@@ -746,8 +778,8 @@ their test enable from ``scan_en``, so every flop shifts.
      - 2,178
      - 2,214
    * - 16 to 23
-     - 1,359
-     - 1,359
+     - 1,364 (16 and 20) or 1,365
+     - equal to the length
 
 Scan flops have only an inverted output, so every flop inverts. The
 inverters that repair put on the chains add 16 inversions to each even

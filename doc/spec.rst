@@ -548,7 +548,7 @@ plan allows, and synthesis gives other figures:
      - row file 7,100, two FMAs 6,900, pair adder 1,000
    * - ``tqr_engine`` (own logic)
      - 20,000
-     - 47,300 (10,870 flops)
+     - 49,100 (10,920 flops)
      - eight feeders 13,400, tree with its FP units 12,000, stream ports and scoreboard 12,200, scalar unit 4,600
 
 The partition is smaller than planned because the row file is 64 words of
@@ -561,7 +561,9 @@ which placement needs. They add about 400 cells (0.9%) and 0.1% of cell
 area. The top also leaves out the kit's full-adder cell, which was too slow
 for the tau multiply's first stage, so its adder trees take about 600 more
 cells of XOR and majority gates (the unit counts above were taken before
-that change). None of it is padding, and none of it can go without losing a
+that change), nor the scoreboard's arrival check of release 1.4, about
+1,900 cells for the split of a tile index into row and column, three
+counter reads and the offer registers. None of it is padding, and none of it can go without losing a
 function or a register stage that the loop table or the port rules need. The
 sign-off size check allows 1.5 times the limits' ``cells`` (40,000 at the
 top, 56,000 in a partition).

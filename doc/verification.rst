@@ -106,6 +106,13 @@ cycles, 37 cycles a tile at the input port's unit bench, 2,293 cycles for
 the output port's drain). Both levels are signed off at 1000 and 900 MHz
 with the same bench, since the bench runs at each configuration's period.
 
+Release 1.4 adds the scoreboard's arrival check and the bench's checks of
+dispatch on arrival and of the panel rule, with ``test=late``. On release
+1.3's RTL eight of the fourteen runs failed them; on release 1.4's every
+run, eight seeds of the scoreboard's unit bench, the other unit benches,
+coverage and the mutant draw passed, with survivors 100 and 105 as before
+and a new one, 106 (record scoreboard-1).
+
 Other checks
 ------------
 
@@ -189,21 +196,25 @@ its report. Interface sections are marked as such.
      - Dispatch
      - ``tqr_scoreboard`` allows at most 3 cycles from a completion to the
        next dispatch in an 8x8 run.
-   * - Panel kernels first, then the lowest k, i and j
+   * - No update kernel while a panel kernel is ready whose tiles have been present for more than 6 cycles; the order within a class free
      - Dispatch
-     - *Partly.* ``tqr_scoreboard`` checks the choice at every dispatch with
-       no tile arrival since the previous one (at least 100 a run). After an
-       arrival the right choice depends on whether the scoreboard saw the
-       arrival first, so it is not checked, and the bench leaves the order
-       free as the interface does.
+     - Every bench run with trace on (``test=late`` sends the panel tile
+       shortly before a completion; seen to fail on release 1.3's RTL and on
+       the bad input of record scoreboard-1). The bench and
+       ``tqr_scoreboard`` also hold the design to its own order within a
+       class (lowest k, i and j) where no tile arrived since the previous
+       dispatch.
    * - Dispatch only once all input tiles have arrived
      - Dispatch
      - Every bench run (dispatch after the last beat of each tile used),
        ``tqr_scoreboard``.
    * - Kernels start as soon as they are ready, while later tiles arrive
      - Dispatch
-     - *Open.* No check fails if the scoreboard waits for later tiles. Only
-       the port time of ``test=onetile`` bounds the delay, for one tile.
+     - Every bench run with trace on: a kernel whose latest tile arrives
+       with the engine idle must be dispatched exactly 6 cycles after that
+       tile's last beat (seen to fail in record scoreboard-1). A kernel made
+       ready by a completion is bounded by the interface's 1 or 2 cycles,
+       which no bench checks.
    * - Binary32 with round to nearest even, subnormal operands as zero,
        flush below 2^-126, infinity from 2^128, the single quiet NaN, signed
        zeros, exact ``neg``
@@ -309,10 +320,10 @@ its report. Interface sections are marked as such.
        after completion, packets of 33, 5 and 1 cycles, 1794 cycles for a
        1x1 matrix
      - Kernel latency
-     - *Partly.* ``test=onetile`` checks the sum exactly (seen to fail in
-       record bench-3), and ``tqr_stream_out`` requires one beat a cycle in
-       result packets. The split between the 6 and the 8 cycles is not
-       checked.
+     - ``test=onetile`` checks the sum exactly (seen to fail in record
+       bench-3), every bench run with trace on checks the 6 cycles to the
+       dispatch, and ``tqr_stream_out`` requires one beat a cycle in result
+       packets.
    * - Cells at most 1.5 times the limits' planned counts
      - Size
      - Sign-off ``size``.
@@ -615,7 +626,12 @@ has proved:
 
 Other gaps:
 
-- The twelve runs took 25.1 s to 32.7 s in all in the top's bench check,
+- The bench's runs miss sign-off's 40 s for all runs together. With
+  ``test=late``, whose 21 s stand in for ``test=onetile``'s 0.3 s, the
+  twelve runs took 40 s to 47 s in the top's runs of record scoreboard-1,
+  and sign-off notes that gate runs and mutants slow down. The case's four
+  2x24 matrices are what the panel check needs. Before it the runs took
+  25.1 s to 32.7 s in all in the top's bench check,
   depending on the load of the machine (records bench-5 and bench-6), 27.8 s
   in the top's run of make-signoff-4 and 29.9 s in the partition's, and
   16.9 s and 21.1 s in release-1.1, and 25.5 s (the ECO'd top, with the

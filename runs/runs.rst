@@ -22,7 +22,11 @@ sources at 900 MHz; grade-1 and grade-2 are the 1000 MHz grade's layouts,
 and signoff-slice-14 and -15, signoff-top-16 and -17 and own-checks-10 are
 grade-2's runs at 1000 and 900 MHz. grade-3 puts the top's pins back where
 release 1.2 had them, and signoff-slice-16 and -17, signoff-top-18 and -19
-and own-checks-11 come from release-1.3.
+and own-checks-11 come from release-1.3. scoreboard-1 is the layout with the
+scoreboard's arrival check, the top's views without the port driver and
+``scan_en`` timed in the shift mode; signoff-slice-18 and -19 and
+signoff-top-20 to -22 are its runs on the working build. signoff-slice-20
+and -21, signoff-top-23 and -24 and own-checks-12 come from release-1.4.
 
 .. list-table::
    :header-rows: 1
@@ -612,4 +616,93 @@ and own-checks-11 come from release-1.3.
      -
      - 0 seam markers in 66 windows along the seam
      -
-
+   * - signoff-slice-18
+     - ``tqr_slice``
+     - scoreboard-1, 1000 MHz: SIGNOFF PASS, layout unchanged, ``scan_en`` timed in the shift mode
+     - +43.2
+     - 0
+     - +12.0
+     - 0 after detailed route
+     - 0
+     - 3,563.6
+   * - signoff-slice-19
+     - ``tqr_slice``
+     - scoreboard-1, 900 MHz: SIGNOFF PASS
+     - +154.2
+     - 0
+     - +12.0
+     - 0 after detailed route
+     - 0
+     - 3,563.6
+   * - signoff-top-20
+     - ``tqr_engine``
+     - scoreboard-1, 1000 MHz: SIGNOFF FAIL on ``clocks``, a scan chain's tail 51.9 ps from the port registers' mean (50 ps)
+     - +59.6
+     - 0
+     - +12.6
+     - 0 after detailed route
+     - 0
+     - 9,955.6 (own cells)
+   * - signoff-top-21
+     - ``tqr_engine``
+     - scoreboard-1, 1000 MHz after the port register clock repair: SIGNOFF PASS
+     - +58.4
+     - 0
+     - +12.6
+     - 0 after detailed route
+     - 0
+     - 9,955.6 (own cells)
+   * - signoff-top-22
+     - ``tqr_engine``
+     - scoreboard-1, 900 MHz: SIGNOFF PASS
+     - +169.4
+     - 0
+     - +12.6
+     - 0 after detailed route
+     - 0
+     - 9,955.6 (own cells)
+   * - signoff-slice-20
+     - ``tqr_slice``
+     - release-1.4, 1000 MHz: SIGNOFF PASS with the release bars, hand-off folder
+     - +43.2
+     - 0
+     - +12.0
+     - 0 after detailed route
+     - 0
+     - 3,563.6
+   * - signoff-slice-21
+     - ``tqr_slice``
+     - release-1.4, 900 MHz on the same layout: SIGNOFF PASS with the release bars
+     - +154.2
+     - 0
+     - +12.0
+     - 0 after detailed route
+     - 0
+     - 3,563.6
+   * - signoff-top-23
+     - ``tqr_engine``
+     - release-1.4, 1000 MHz: SIGNOFF PASS with the release bars, ``lock``, ``levels`` and ``record`` judged, hand-off folders
+     - +58.4
+     - 0
+     - +12.6
+     - 0 after detailed route
+     - 0
+     - 9,955.6 (own cells)
+   * - signoff-top-24
+     - ``tqr_engine``
+     - release-1.4, 900 MHz on the same layout: SIGNOFF PASS with the release bars
+     - +169.4
+     - 0
+     - +12.6
+     - 0 after detailed route
+     - 0
+     - 9,955.6 (own cells)
+   * - own-checks-12
+     - both
+     - release-1.4: scan flush, flat timing and clock report at both periods, four-state reset, floorplan, edge and seam checks
+     - +36.1 (flat, 1000 MHz)
+     - 0 (flat)
+     - +12.6 (flat, FF)
+     -
+     - 0 seam markers in 66 windows along the seam
+     -
