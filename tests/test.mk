@@ -26,11 +26,13 @@ test-bench:
 	$(SIGNOFF_RUN) run signoff/tqr_engine_1000.toml --only lock,design,bench -j 4 --out build/signoff/test_engine_1000
 	$(SIGNOFF_RUN) run signoff/tqr_slice_1000.toml --only lock,design,bench -j 4 --out build/signoff/test_slice_1000
 
-# Testbench runs beyond the sign-off bench: tall is too long for its time budget, and onetile
-# stands outside its twelve runs, while reset_power repeats its stimulus on the netlists
+# Testbench runs beyond the sign-off bench: tall is too long for its time budget, onetile stands
+# outside its twelve runs, while reset_power repeats its stimulus on the netlists, and the late
+# sweep moves test=late's held tile over every offset from 2 to 17 cycles before the completion
 test-long:
 	tests/bench/run_bench.sh tall
 	tests/bench/run_bench.sh onetile
+	tests/bench/late_sweep.sh
 
 equiv: $(SLICE)/4_place.odb $(TOP)/4_place.odb
 	$(EQUIV_RUN)
@@ -116,7 +118,8 @@ bad-inputs: bad-bench bad-bench-busy bad-scan bad-flat bad-clock bad-floorplan b
 # that dispatches while the trace queue is full, one whose reflector bank loses address bit 7,
 # one whose scoreboard orders the updates of a tile by tile state alone, one that ranks kernels by a
 # stale top-tile count, one that leaves an arriving tile's kernel to the scan, one that dispatches
-# into a full output buffer, FMAs that miscount the
+# past an arriving kernel's offer (under the offset sweep of test=late), one that dispatches into a
+# full output buffer, FMAs that miscount the
 # addend's trailing zeros, and a scale multiplier whose zero test reads exponent 1
 bad-bench:
 	rm -rf $(BAD)/bench && mkdir -p $(BAD)/bench/cases
@@ -144,6 +147,9 @@ bad-bench:
 	    env RTL_DIR=$(BAD)/bench/rtl_arrival BENCH_DIR=$(BAD)/bench/out_arrival tests/bench/run_bench.sh dense
 	$(EXPECT_FAILURE) "bench, late panel tile" "UNMQR[(]0,1[)] dispatched at [0-9]+ ahead of TSQRT[(]1,0[)]" $(BAD)/bench/arrival_late.log \
 	    env RTL_DIR=$(BAD)/bench/rtl_arrival BENCH_DIR=$(BAD)/bench/out_arrival tests/bench/run_bench.sh late
+	python3 tests/bad_inputs/dispatch_past_offer.py rtl $(BAD)/bench/rtl_past_offer
+	$(EXPECT_FAILURE) "bench, offer in a dispatch cycle" "UNMQR[(]0,1[)] dispatched at [0-9]+ ahead of TSQRT[(]1,0[)]" $(BAD)/bench/past_offer.log \
+	    env RTL_DIR=$(BAD)/bench/rtl_past_offer BENCH_DIR=$(BAD)/bench/out_past_offer tests/bench/late_sweep.sh
 	python3 tests/bad_inputs/ignore_trace_room.py rtl $(BAD)/bench/rtl_room
 	$(EXPECT_FAILURE) "bench, full trace queue in test=upper" "TSQRT[(]5,0[)] dispatched at [0-9]+ while the trace queue was full" $(BAD)/bench/room.log \
 	    env RTL_DIR=$(BAD)/bench/rtl_room BENCH_DIR=$(BAD)/bench/out_room tests/bench/run_bench.sh upper
