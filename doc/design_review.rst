@@ -208,3 +208,35 @@ and the boundary budgets at SS and FF through it.
      - minor
      - None needed: the analysis is stricter than the requirement, and the drop still meets 2%
      - Sign-off ``ir`` of ``tqr_engine_1000``
+
+The arrival check
+-----------------
+
+The scoreboard's arrival check of release 1.4 went to an independent
+review after that release, with the requirements, the specification, the
+interface and the change (record review-2). Two faults were shown, and
+both are fixed on the main line. No fault was shown in the row and column
+split for shapes from 1x64 to 64x1, the counter reads during a running
+kernel, the scan hold, the tie order or the reset, in about 200 scratch
+matrices with random arrival phases and in hand traces of arrivals that
+meet a dispatch, a completion or a configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The counter reads were continuous assigns calling a function that reads the running kernel's fields and the counters. In an event-driven simulator that follows IEEE 1800 to the letter, the corner tile's count stayed unknown from time 0 and a read went stale after a dispatch: a 2x1 matrix dispatched GEQRT(0) twice and TSQRT(1,0) about 500 cycles late. Synthesis and the project's simulator read the intended logic
+     - serious for the hand-off RTL, none in the netlist
+     - The reads stand in ``always_comb`` blocks. The synthesized netlists of both levels are byte for byte unchanged
+     - The same 2x1 case in that simulator (record review-2)
+   * - A2
+     - With trace on, a held tile whose last word waits two cycles for a bank behind GEQRT(0)'s final writes raises ``tile_valid`` in GEQRT(0)'s completion cycle. Its offer then meets the dispatch of the choice two cycles later, the dispatch restarts the choice, and TSQRT(1,0) waits 554 cycles behind UNMQR(0,1) although its tile had been present for 7
+     - serious
+     - The dispatch waits one cycle for an offer
+     - ``tests/bench/late_sweep.sh`` in ``make test-long``, which fails on the old scoreboard at 10 cycles (record review-2)
+

@@ -22,7 +22,9 @@ kernel latencies stay as in release 1.3. For the chip this means:
   cycles after that tile's last beat, as specified, where release 1.3 took
   7 to 85 cycles depending on the shape and the tile's place. A panel
   kernel whose tile arrives while another kernel runs now goes ahead of the
-  update kernels at the next completion. Results do not change; trace
+  update kernels at the next completion, except when the tile's last word
+  waits for a bank so that its offer meets that dispatch (*Yser-TQR design
+  review*, A2, fixed after release 1.4). Results do not change; trace
   records show the new dispatch cycles (*Yser-TQR interface*, Matrix life
   cycle and Requests that meet, which now also give the bounds at the
   ports).

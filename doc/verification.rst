@@ -113,6 +113,14 @@ run, eight seeds of the scoreboard's unit bench, the other unit benches,
 coverage and the mutant draw passed, with survivors 100 and 105 as before
 and a new one, 106 (record scoreboard-1).
 
+A review after the release found that an offer meeting a dispatch in one
+cycle was lost. The locked ``test=late`` lands its held tile 12, 52, 92
+and 132 cycles before the completion, and only 5 cycles before fails, so
+``tests/bench/late_sweep.sh`` runs ``test=late`` in copies of the locked
+bench with every offset from 2 to 17 cycles (``make test-long``). It
+fails on release 1.4's scoreboard and passes on the fixed one (record
+review-2).
+
 Other checks
 ------------
 
@@ -200,7 +208,9 @@ its report. Interface sections are marked as such.
      - Dispatch
      - Every bench run with trace on (``test=late`` sends the panel tile
        shortly before a completion; seen to fail on release 1.3's RTL and on
-       the bad input of record scoreboard-1). The bench and
+       the bad input of record scoreboard-1), and the late sweep over the
+       offsets 2 to 17 (seen to fail on release 1.4's scoreboard, record
+       review-2). The bench and
        ``tqr_scoreboard`` also hold the design to its own order within a
        class (lowest k, i and j) where no tile arrived since the previous
        dispatch.
@@ -625,6 +635,11 @@ has proved:
   draw now catches 27 of 30 (record bench-6).
 
 Other gaps:
+
+- The RTL runs in the project's simulator and in sign-off's, which both
+  follow what a called function reads. A fault that only an event-driven
+  simulator of the IEEE 1800 kind shows was found in the scoreboard by a
+  scratch run (record review-2); no other unit was run there.
 
 - The bench's runs miss sign-off's 40 s for all runs together. With
   ``test=late``, whose 21 s stand in for ``test=onetile``'s 0.3 s, the

@@ -27,6 +27,8 @@ scoreboard's arrival check, the top's views without the port driver and
 ``scan_en`` timed in the shift mode; signoff-slice-18 and -19 and
 signoff-top-20 to -22 are its runs on the working build. signoff-slice-20
 and -21, signoff-top-23 and -24 and own-checks-12 come from release-1.4.
+review-2 is the review of the arrival check after release 1.4, and
+signoff-top-25 and -26 its runs of the fixed top on the working build.
 
 .. list-table::
    :header-rows: 1
@@ -706,3 +708,21 @@ and -21, signoff-top-23 and -24 and own-checks-12 come from release-1.4.
      -
      - 0 seam markers in 66 windows along the seam
      -
+   * - signoff-top-25
+     - ``tqr_engine``
+     - review-2, 1000 MHz, dispatch held for an offer: SIGNOFF FAIL on ``levels`` alone (the partition's runs predate the scoreboard's change)
+     - +24.0
+     - 0
+     - +12.3
+     - 0 after detailed route
+     - 0
+     - 9,795.4 (own cells)
+   * - signoff-top-26
+     - ``tqr_engine``
+     - review-2, 900 MHz: SIGNOFF FAIL on ``levels`` alone
+     - +90.6
+     - 0
+     - +12.3
+     - 0 after detailed route
+     - 0
+     - 9,795.4 (own cells)
