@@ -8,8 +8,21 @@ places 32 copies in a column of strips, each between the NoC router row
 the chip, and the partition for timing through the hierarchy or a rebuild of
 the top.
 
-The figures below come from release-1.4 (commit ec66015): its sign-off
+The figures below come from release-1.5 (commit 4c2aa24): its sign-off
 runs of both grades and the hand-off folders that it wrote.
+
+Release 1.5
+-----------
+
+Release 1.5 mends two faults of release 1.4's scoreboard (*Yser-TQR design
+review*, The arrival check). A panel kernel whose tile arrives while its
+last word waits for a bank, just before a completion, now goes ahead of the
+update kernels as the interface requires, and the RTL's counter reads
+simulate the same in event-driven simulators. The top's GDS, LEF, timing
+views, netlist and parasitics are new files, with the same pins, outline,
+supplies and cycle counts; the partition's layout is release 1.4's. The
+dispatch after a completion may come one cycle later when an arriving
+kernel is offered in that cycle (*Yser-TQR interface*, Matrix life cycle).
 
 Release 1.4
 -----------
@@ -196,11 +209,11 @@ partition's folder. ``make handoff`` fails on any of these:
 - a constraint gap, such as a port without delay, an unclocked register, an
   unconstrained endpoint or a loop
 
-In release-1.4 the timer of the reports reads the worst setup at SS 6.9 ps
-below sign-off's timer in the partition and 1.3 ps above it at the top,
+In release-1.5 the timer of the reports reads the worst setup at SS 6.9 ps
+below sign-off's timer in the partition and 0.2 ps below it at the top,
 and the worst hold at FF within 0.1 ps. The manifest gives both.
 
-.. list-table:: Worst slack in the functional mode (release-1.4)
+.. list-table:: Worst slack in the functional mode (release-1.5)
    :header-rows: 1
 
    * - Level
@@ -211,16 +224,16 @@ and the worst hold at FF within 0.1 ps. The manifest gives both.
      - Hold at FF, sign-off (ps)
    * - ``tqr_engine``
      - 1000 MHz
-     - +59.7
-     - +58.4
-     - +12.6
-     - +12.6
+     - +23.8
+     - +24.0
+     - +12.3
+     - +12.3
    * - ``tqr_engine``
      - 900 MHz
-     - +170.7
-     - +169.4
-     - +12.6
-     - +12.6
+     - +90.4
+     - +90.6
+     - +12.3
+     - +12.3
    * - ``tqr_slice``
      - 1000 MHz
      - +36.3
@@ -624,8 +637,8 @@ grade, and 100 MHz in scan shift. The timing views carry the clock latency
 as minimum and maximum clock tree path tables on ``clk``, and serve both
 grades. The port delays of the constraints count from the mean arrival at
 the registers, and sign-off holds every port register within 5% of the
-period (50 ps at 1000 MHz) of that mean at each corner. In release-1.4 the
-farthest of the top's 800 port registers lay 26.4 ps from it at SS, and the
+period (50 ps at 1000 MHz) of that mean at each corner. In release-1.5 the
+farthest of the top's 801 port registers lay 24.4 ps from it at SS, and the
 farthest of the partition's 10.6 ps. The layout's repair on the routed
 database moves a port register's clock pin to a nearby leaf of its tree
 when it lies more than 30 ps from that mean (record scoreboard-1).
@@ -640,19 +653,19 @@ when it lies more than 30 ps from that mean (record scoreboard-1).
      - Sign-off mean (ps)
    * - ``tqr_engine``
      - SS
-     - 226.0
-     - 473.6
-     - 422.8
+     - 209.6
+     - 457.3
+     - 440.1
    * - ``tqr_engine``
      - TT
-     - 184.0
-     - 358.5
-     - 315.9
+     - 156.8
+     - 346.6
+     - 325.5
    * - ``tqr_engine``
      - FF
-     - 159.8
-     - 298.1
-     - 255.4
+     - 125.6
+     - 284.3
+     - 261.4
    * - ``tqr_slice``
      - SS
      - 167.9
@@ -700,16 +713,16 @@ assumptions:
      - Worst drop
    * - ``tqr_engine``
      - 1000 MHz
-     - 116.78
-     - 98.94
-     - 1.275
-     - 1.43% (10.03 mV)
+     - 115.88
+     - 98.95
+     - 1.273
+     - 1.43% (10.00 mV)
    * - ``tqr_engine``
      - 900 MHz
-     - 105.16
+     - 104.35
      - 89.11
-     - 1.275
-     - 1.29% (9.05 mV)
+     - 1.273
+     - 1.29% (9.02 mV)
    * - ``tqr_slice``
      - 1000 MHz
      - 3.21
@@ -724,7 +737,7 @@ assumptions:
      - 0.23% (1.58 mV)
 
 Leakage needs no activity, so it is taken from the hand-off timing sessions
-(release-1.4), and is the same at both grades. The partitions' timing views carry no power, so the engine's
+(release-1.5), and is the same at both grades. The partitions' timing views carry no power, so the engine's
 figure adds eight partitions to the top's.
 
 .. list-table:: Leakage
@@ -737,9 +750,9 @@ figure adds eight partitions to the top's.
      - Engine (mW)
    * - SS
      - 0.114
-     - 0.700
+     - 0.690
      - 1.160
-     - 2.772
+     - 2.762
    * - TT
      - 0.010
      - 0.100
@@ -767,7 +780,7 @@ shift at up to 100 MHz and at 0 in functional operation. The shift mode
 times ``scan_en`` itself with 40% of the 10 ns period outside. The clock gates take
 their test enable from ``scan_en``, so every flop shifts.
 
-.. list-table:: Chains (release-1.4)
+.. list-table:: Chains (release-1.5)
    :header-rows: 1
 
    * - Chains
@@ -780,7 +793,7 @@ their test enable from ``scan_en``, so every flop shifts.
      - 2,178
      - 2,214
    * - 16 to 23
-     - 1,364 (16 and 20) or 1,365
+     - 1,364 (16) or 1,365
      - equal to the length
 
 Scan flops have only an inverted output, so every flop inverts. The

@@ -29,6 +29,8 @@ signoff-top-20 to -22 are its runs on the working build. signoff-slice-20
 and -21, signoff-top-23 and -24 and own-checks-12 come from release-1.4.
 review-2 is the review of the arrival check after release 1.4, and
 signoff-top-25 and -26 its runs of the fixed top on the working build.
+signoff-slice-22 and -23, signoff-top-27 and -28 and own-checks-13 come
+from release-1.5.
 
 .. list-table::
    :header-rows: 1
@@ -720,6 +722,42 @@ signoff-top-25 and -26 its runs of the fixed top on the working build.
    * - signoff-top-26
      - ``tqr_engine``
      - review-2, 900 MHz: SIGNOFF FAIL on ``levels`` alone
+     - +90.6
+     - 0
+     - +12.3
+     - 0 after detailed route
+     - 0
+     - 9,795.4 (own cells)
+   * - signoff-slice-22
+     - ``tqr_slice``
+     - release-1.5, 1000 MHz: SIGNOFF PASS with the release bars, hand-off folder
+     - +43.2
+     - 0
+     - +12.0
+     - 0 after detailed route
+     - 0
+     - 3,563.6
+   * - signoff-slice-23
+     - ``tqr_slice``
+     - release-1.5, 900 MHz on the same layout: SIGNOFF PASS with the release bars
+     - +154.2
+     - 0
+     - +12.0
+     - 0 after detailed route
+     - 0
+     - 3,563.6
+   * - signoff-top-27
+     - ``tqr_engine``
+     - release-1.5, 1000 MHz: SIGNOFF PASS with the release bars, ``lock``, ``levels`` and ``record`` judged, hand-off folders
+     - +24.0
+     - 0
+     - +12.3
+     - 0 after detailed route
+     - 0
+     - 9,795.4 (own cells)
+   * - signoff-top-28
+     - ``tqr_engine``
+     - release-1.5, 900 MHz on the same layout: SIGNOFF PASS with the release bars
      - +90.6
      - 0
      - +12.3
