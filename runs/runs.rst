@@ -764,3 +764,12 @@ from release-1.5.
      - 0 after detailed route
      - 0
      - 9,795.4 (own cells)
+   * - own-checks-13
+     - both
+     - release-1.5: scan flush, flat timing and clock report at both periods, four-state reset, floorplan, edge and seam checks
+     - +25.4 (flat, 1000 MHz)
+     - 0 (flat)
+     - +12.3 (flat, FF)
+     -
+     - 0 seam markers in 66 windows along the seam
+     -
