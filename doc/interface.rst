@@ -324,8 +324,8 @@ Requests that meet
   TSMQR), so in state 2 a word waits at most 10 cycles there, and a beat at
   most 10 cycles on the port. The input's two-beat buffer absorbs the wait,
   and ``s_axis_tready`` falls once that buffer is full, and after each
-  packet's last beat until the port has acted on that packet (3 cycles, more
-  in state 2 while its last word waits). Kernels touch only present tiles,
+  packet's last beat until the port has acted on that packet (2 or 3 cycles,
+  more in state 2 while its last word waits). Kernels touch only present tiles,
   and a stream beat only writes a tile that is not present, so the outcome
   is the same in either order.
 - Stream reads of results never meet kernel accesses, because the drain
