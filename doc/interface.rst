@@ -249,8 +249,12 @@ Matrix life cycle
    kernels are dispatched as soon as they are ready. When a kernel completes
    and another is ready whose tiles have all been present for at least 6
    cycles, the next one is dispatched in the cycle after the completion
-   cycle, or in the second with trace on, and one cycle later if an
-   arriving tile's kernel joins the choice in that cycle. A configuration packet in
+   cycle, or in the second with trace on. The first kernel of an arriving
+   tile is offered in the 5th cycle after the tile's last beat or in the
+   second after its last word is written to its bank, whichever is later.
+   While the offer of a ready kernel is due and not yet made, no
+   kernel is dispatched, and the next dispatch follows the offer by one
+   cycle, at most 4 cycles after the completion cycle. A configuration packet in
    this state is an error (code 8, ``busy``). It is accepted and dropped, an
    error record is sent, and the matrix stays in this state, so the tiles that
    are still missing can follow. A source must send every tile of a matrix

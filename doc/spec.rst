@@ -90,6 +90,15 @@ is free. A kernel is dispatched only once all of its input tiles have
 arrived. Kernels start as soon as they are ready, while later tiles are still
 arriving.
 
+A tile counts as present from the cycle in which its last beat is accepted,
+also while its last word waits for a bank behind a running kernel. The input
+port reports that beat to the scoreboard in the next cycle, and the
+scoreboard's arrival check reads the tile's first kernel from then on. Its
+offer joins the choice 4 cycles after the report, or 2 cycles after the
+tile's last word is written if that is later, and from the first of these
+cycles until the offer no kernel is dispatched while the arriving one is
+ready. A kernel thus reads a tile only once its last word is in the bank.
+
 Arithmetic
 ----------
 

@@ -443,12 +443,15 @@ def upper():
 
 
 def late():
-    # Four 2x24 matrices in row order. The bench holds tile (1,0) of each back and sends it
-    # shortly before GEQRT(0) completes, each time a little earlier, so that TSQRT(1,0) must go
-    # ahead of the update kernels that are ready then.
+    # Four 2x24 matrices, then eight 3x2 ones, all in row order. The bench holds tile (1,0) of
+    # each two-row matrix back and sends it shortly before GEQRT(0) completes, and tile (2,0) of
+    # each three-row one shortly before TSQRT(1,0) completes, each time a little earlier, so that
+    # the held tile's panel kernel must go ahead of the update kernels that are ready then.
     case = Case("late", 10)
     for _ in range(4):
         case.matrix("random", 2, 24, mixed_tiles(case, 2, 24), trace=True, flags=(False, False, False))
+    for _ in range(8):
+        case.matrix("random", 3, 2, mixed_tiles(case, 3, 2), trace=True, flags=(False, False, False))
     return case
 
 

@@ -27,12 +27,14 @@ test-bench:
 	$(SIGNOFF_RUN) run signoff/tqr_slice_1000.toml --only lock,design,bench -j 4 --out build/signoff/test_slice_1000
 
 # Testbench runs beyond the sign-off bench: tall is too long for its time budget, onetile stands
-# outside its twelve runs, while reset_power repeats its stimulus on the netlists, and the late
-# sweep moves test=late's held tile over every offset from 2 to 17 cycles before the completion
+# outside its twelve runs, while reset_power repeats its stimulus on the netlists, the late
+# sweep moves test=late's held tiles over every offset from 2 cycles before the completion, and
+# the chain bench lands a panel tile shortly before a TSMQR completes, with trace on and off
 test-long:
 	tests/bench/run_bench.sh tall
 	tests/bench/run_bench.sh onetile
 	tests/bench/late_sweep.sh
+	tests/bench/run_chain.sh
 
 equiv: $(SLICE)/4_place.odb $(TOP)/4_place.odb
 	$(EQUIV_RUN)
@@ -118,8 +120,9 @@ bad-inputs: bad-bench bad-bench-busy bad-scan bad-flat bad-clock bad-floorplan b
 # that dispatches while the trace queue is full, one whose reflector bank loses address bit 7,
 # one whose scoreboard orders the updates of a tile by tile state alone, one that ranks kernels by a
 # stale top-tile count, one that leaves an arriving tile's kernel to the scan, one that dispatches
-# past an arriving kernel's offer (under the offset sweep of test=late), one that dispatches into a
-# full output buffer, FMAs that miscount the
+# past an arriving kernel's offer (under the offset sweep of test=late), one whose arrival check
+# starts once the tile's last word is written (under test=late and the chain bench), one that
+# dispatches into a full output buffer, FMAs that miscount the
 # addend's trailing zeros, and a scale multiplier whose zero test reads exponent 1
 bad-bench:
 	rm -rf $(BAD)/bench && mkdir -p $(BAD)/bench/cases
@@ -148,8 +151,13 @@ bad-bench:
 	$(EXPECT_FAILURE) "bench, late panel tile" "UNMQR[(]0,1[)] dispatched at [0-9]+ ahead of TSQRT[(]1,0[)]" $(BAD)/bench/arrival_late.log \
 	    env RTL_DIR=$(BAD)/bench/rtl_arrival BENCH_DIR=$(BAD)/bench/out_arrival tests/bench/run_bench.sh late
 	python3 tests/bad_inputs/dispatch_past_offer.py rtl $(BAD)/bench/rtl_past_offer
-	$(EXPECT_FAILURE) "bench, offer in a dispatch cycle" "UNMQR[(]0,1[)] dispatched at [0-9]+ ahead of TSQRT[(]1,0[)]" $(BAD)/bench/past_offer.log \
+	$(EXPECT_FAILURE) "bench, offer in a dispatch cycle" "UNMQR[(]0,1[)] dispatched at [0-9]+ ahead of TSQRT[(][12],0[)]" $(BAD)/bench/past_offer.log \
 	    env RTL_DIR=$(BAD)/bench/rtl_past_offer BENCH_DIR=$(BAD)/bench/out_past_offer tests/bench/late_sweep.sh
+	python3 tests/bad_inputs/land_at_write.py rtl $(BAD)/bench/rtl_land
+	$(EXPECT_FAILURE) "bench, panel tile whose last word waits" "UNMQR[(]0,1[)] dispatched at [0-9]+ ahead of TSQRT[(]2,0[)]" $(BAD)/bench/land_late.log \
+	    env RTL_DIR=$(BAD)/bench/rtl_land BENCH_DIR=$(BAD)/bench/out_land tests/bench/run_bench.sh late
+	$(EXPECT_FAILURE) "chain bench, panel tile whose last word waits" "TSMQR[(]1,0,3[)] dispatched at [0-9]+ ahead of TSQRT[(]2,0[)]" $(BAD)/bench/land_chain.log \
+	    env RTL_DIR=$(BAD)/bench/rtl_land BENCH_DIR=$(BAD)/bench/out_land_chain tests/bench/run_chain.sh
 	python3 tests/bad_inputs/ignore_trace_room.py rtl $(BAD)/bench/rtl_room
 	$(EXPECT_FAILURE) "bench, full trace queue in test=upper" "TSQRT[(]5,0[)] dispatched at [0-9]+ while the trace queue was full" $(BAD)/bench/room.log \
 	    env RTL_DIR=$(BAD)/bench/rtl_room BENCH_DIR=$(BAD)/bench/out_room tests/bench/run_bench.sh upper

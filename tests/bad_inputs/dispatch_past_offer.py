@@ -7,7 +7,7 @@ from rtl_copy import edit
 
 source, target = sys.argv[1:3]
 path = edit(source, target, "tqr_scoreboard.sv",
-            r" && \(!offer_valid \|\| dispatch_waits\);",
+            r" && \(!offer_hold \|\| dispatch_waits\);",
             ";",
             "dispatch holds", flags=re.M)
 print("%s: dispatch not held for an offer" % path)

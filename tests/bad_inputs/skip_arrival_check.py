@@ -7,7 +7,7 @@ from rtl_copy import edit
 
 source, target = sys.argv[1:3]
 path = edit(source, target, "tqr_scoreboard.sv",
-            r"^(\s*offer_valid <= )arrival_valid && arrival_ready && \(matrix_state == MATRIX_ACTIVE\);$",
+            r"^(\s*assign offer_valid = )offer_due && offer_ready;$",
             r"\g<1>1'b0;",
             "offer_valid assignments", flags=re.M)
 print("%s: offer_valid tied low" % path)
