@@ -240,3 +240,8 @@ meet a dispatch, a completion or a configuration.
      - The dispatch waits one cycle for an offer
      - ``tests/bench/late_sweep.sh`` in ``make test-long``, which fails on the old scoreboard at 10 cycles (record review-2)
 
+The fix of A2 held the dispatch only in the offer's own cycle, so a last
+word that waited 3 cycles or more still put the offer behind the dispatch.
+The arrival check now starts from the input port's report of the tile's
+last beat and holds the dispatch until the offer (*Yser-TQR engine
+specification*, Dispatch; record scoreboard-2).

@@ -8,21 +8,35 @@ places 32 copies in a column of strips, each between the NoC router row
 the chip, and the partition for timing through the hierarchy or a rebuild of
 the top.
 
-The figures below come from release-1.5 (commit 4c2aa24): its sign-off
+The figures below come from release-1.6 (commit RELEASE_COMMIT): its sign-off
 runs of both grades and the hand-off folders that it wrote.
+
+Release 1.6
+-----------
+
+An update kernel never goes ahead of a panel kernel whose tiles have all
+been present for more than 6 cycles, counted from the cycle in which each
+tile's last beat is accepted, also when that tile's last word waits for a
+bank behind the running kernel. The input port reports a tile's last beat
+to the scoreboard at once, and the dispatch that follows a completion
+waits for an arriving kernel's offer, at most 4 cycles after the
+completion cycle (*Yser-TQR interface*, Matrix life cycle). Results do not
+change; trace records show the new dispatch cycles. The top's GDS, LEF,
+timing views, netlist and parasitics are new files, with the same pins,
+outline, supplies and cycle counts; the partition's layout is release
+1.4's.
 
 Release 1.5
 -----------
 
 Release 1.5 mends two faults of release 1.4's scoreboard (*Yser-TQR design
-review*, The arrival check). A panel kernel whose tile arrives while its
-last word waits for a bank, just before a completion, now goes ahead of the
-update kernels as the interface requires, and the RTL's counter reads
-simulate the same in event-driven simulators. The top's GDS, LEF, timing
-views, netlist and parasitics are new files, with the same pins, outline,
-supplies and cycle counts; the partition's layout is release 1.4's. The
-dispatch after a completion may come one cycle later when an arriving
-kernel is offered in that cycle (*Yser-TQR interface*, Matrix life cycle).
+review*, The arrival check): an arriving kernel's offer that meets a
+dispatch is no longer lost, and the RTL's counter reads simulate the same
+in event-driven simulators. A panel kernel whose tile's last word waits 3
+cycles or more for its bank still goes behind an update kernel at the next
+completion, which release 1.6 mends. The top's GDS, LEF, timing views,
+netlist and parasitics are new files, with the same pins, outline,
+supplies and cycle counts; the partition's layout is release 1.4's.
 
 Release 1.4
 -----------

@@ -89,6 +89,11 @@ Unit benches
   seeds each.
 - Engine smoke test: a 1x1 and a 2x2 matrix with random gaps and stalls.
 
+The scoreboard's unit bench drives ``tile_valid`` alone, so it runs the
+scoreboard with its parameter ``LANDING`` off, where the arrival check
+starts from ``tile_valid``; the engine sets it, and the engine's benches
+cover the check's start from the input port's landing report.
+
 The input port's unit bench checks the behaviour of release 1.2: a
 configuration while tiles are outstanding is dropped with code 8, a
 malformed one gives code 2, the missing tile still completes the matrix,
@@ -113,13 +118,27 @@ run, eight seeds of the scoreboard's unit bench, the other unit benches,
 coverage and the mutant draw passed, with survivors 100 and 105 as before
 and a new one, 106 (record scoreboard-1).
 
-A review after the release found that an offer meeting a dispatch in one
-cycle was lost. The locked ``test=late`` lands its held tile 12, 52, 92
-and 132 cycles before the completion, and only 5 cycles before fails, so
-``tests/bench/late_sweep.sh`` runs ``test=late`` in copies of the locked
-bench with every offset from 2 to 17 cycles (``make test-long``). It
-fails on release 1.4's scoreboard and passes on the fixed one (record
-review-2).
+``test=late`` lands tile (1,0) of its four 2x24 matrices 12, 52, 92 and 132
+cycles before GEQRT(0) completes, and tile (2,0) of its eight 3x2 matrices 8
+to 15 cycles before TSQRT(1,0) completes, where the tile's last words meet
+the TSQRT's last bank accesses. Two runs in ``make test-long`` go further:
+
+- ``tests/bench/late_sweep.sh`` runs ``test=late`` in copies of the locked
+  bench with the held tiles at every offset from 2 to 17 cycles before
+  GEQRT(0) completes and from 2 to 21 before TSQRT(1,0) completes;
+- ``tests/bench/chain_tb.sv`` sends 3x4 matrices whose tile (2,0) is sent to
+  land 2 to 17 cycles before TSMQR(1,0,2) completes (tile (1,1) held back, so that no
+  GEQRT(1) is ready), with trace on and off. It reads dispatches and
+  completions from the engine's own signals, so it runs on the RTL only,
+  and checks the panel rule and that each dispatch comes at most 4 cycles
+  after the completion before it (the interface's bound; every completion
+  there leaves a kernel ready). The port's back-pressure moves the
+  landings: a tile lands 4 to 11 cycles before the completion, or up to 17
+  cycles after it.
+
+The RTL with the arrival check started from ``tile_valid`` fails
+``test=late`` and the chain bench, and the RTL without the dispatch hold for
+an offer fails the sweep (``make bad-bench``).
 
 Other checks
 ------------
@@ -207,10 +226,12 @@ its report. Interface sections are marked as such.
    * - No update kernel while a panel kernel is ready whose tiles have been present for more than 6 cycles; the order within a class free
      - Dispatch
      - Every bench run with trace on (``test=late`` sends the panel tile
-       shortly before a completion; seen to fail on release 1.3's RTL and on
-       the bad input of record scoreboard-1), and the late sweep over the
-       offsets 2 to 17 (seen to fail on release 1.4's scoreboard, record
-       review-2). The bench and
+       shortly before a GEQRT and a TSQRT complete; seen to fail on release
+       1.3's RTL, on release 1.5's and on the bad inputs of records
+       scoreboard-1 and scoreboard-2), the late sweep (seen to fail on
+       release 1.4's scoreboard, record review-2), and the chain bench with
+       trace on and off, its tile landing before a TSMQR completes (seen to
+       fail on release 1.5's RTL, record scoreboard-2). The bench and
        ``tqr_scoreboard`` also hold the design to its own order within a
        class (lowest k, i and j) where no tile arrived since the previous
        dispatch.
@@ -561,11 +582,14 @@ design and the mutated copy from one arbitrary shared state, with every
 reset held for the specification's minimum of 4 cycles, ``scan_en`` low and
 all other inputs free (run formal-1, ``make formal``):
 
-- mutant 105 at the top (106 before release 1.2's input port change), a
-  lost reset on the slice control's operation delay line, is proved to change no output of the partition;
-- mutant 100 at the top, a valid flag raised on idle panel words, is
+- mutant 106 at the top (105 in the draws of releases 1.2 to 1.5, 106
+  before), a lost reset on the slice control's operation delay line, is
+  proved to change no output of the partition (proof m105);
+- mutant 101 at the top (100 in the draws of releases 1.3 to 1.5), a valid
+  flag raised on idle panel words, is
   proved on the sequencer to differ only in a control valid with operation
-  code 0, and on the partition to change no output with such a valid. That
+  code 0, and on the partition to change no output with such a valid
+  (proofs m100_sequencer and m100_slice). That
   the sequencer's valid reaches the partitions unchanged rests on a
   reading of the top's wiring;
 - mutant 98 in the partition's run, a lost reset on the partial-sum valid
@@ -580,16 +604,12 @@ all other inputs free (run formal-1, ``make formal``):
   is hidden only if every kernel loads its operand registers before
   reading them, which is unproved.
 
-Release 1.4's scoreboard adds a fifth survivor with no test that reaches
-it, mutant 106 at the top: the arrival check's test that the matrix is
-active stuck at 1. In the cycle after a tile arrives outside the active
-state the scoreboard is idle or draining, and its restart branch clears the
-choice before the offer is read, so the mutant differs only if a tile
-arrives in the cycle before a configuration starts a matrix. The input port
-never does this, since it acts on a configuration only in state 1, when no
-tile write is in flight, and the scoreboard's unit bench never sends a
-tile in the cycle before ``cfg_valid``. This rests on that reading of the
-two units; no proof was run.
+The arrival check's test that the matrix is active, a survivor of the
+draws of releases 1.4 and 1.5 (106), is not in the present draw, and no
+input reaches it: in a cycle outside the active state the scoreboard is
+idle or draining, its restart branch clears the choice before an offer is
+read, and a tile lands only while a matrix loads. This rests on a reading
+of the input port and the scoreboard; no proof was run.
 
 Each proof was seen to end in a counterexample on a bad input
 (``make bad-formal``). With release 1.2's input port in the RTL, the
@@ -642,10 +662,11 @@ Other gaps:
   scratch run (record review-2); no other unit was run there.
 
 - The bench's runs miss sign-off's 40 s for all runs together. With
-  ``test=late``, whose 21 s stand in for ``test=onetile``'s 0.3 s, the
-  twelve runs took 40 s to 47 s in the top's runs of record scoreboard-1,
-  and sign-off notes that gate runs and mutants slow down. The case's four
-  2x24 matrices are what the panel check needs. Before it the runs took
+  ``test=late``, which stands in for ``test=onetile``'s 0.3 s, the twelve
+  runs took 40 s to 47 s in the top's runs of record scoreboard-1, and
+  58 s in the top's function checks of record scoreboard-2, after the
+  case gained eight 3x2 matrices; sign-off notes that gate runs and
+  mutants slow down. The case's matrices are what the panel check needs. Before it the runs took
   25.1 s to 32.7 s in all in the top's bench check,
   depending on the load of the machine (records bench-5 and bench-6), 27.8 s
   in the top's run of make-signoff-4 and 29.9 s in the partition's, and

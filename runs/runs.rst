@@ -30,7 +30,9 @@ and -21, signoff-top-23 and -24 and own-checks-12 come from release-1.4.
 review-2 is the review of the arrival check after release 1.4, and
 signoff-top-25 and -26 its runs of the fixed top on the working build.
 signoff-slice-22 and -23, signoff-top-27 and -28 and own-checks-13 come
-from release-1.5.
+from release-1.5. scoreboard-2 is the arrival check started from the input
+port's report of a tile's last beat, and signoff-top-29 and -30 its runs of
+the new top on the working build.
 
 .. list-table::
    :header-rows: 1
@@ -773,3 +775,21 @@ from release-1.5.
      -
      - 0 seam markers in 66 windows along the seam
      -
+   * - signoff-top-29
+     - ``tqr_engine``
+     - scoreboard-2, 1000 MHz, arrival check from the last beat's report: SIGNOFF FAIL on ``levels`` alone (the partition's runs predate the RTL change); ``--record``
+     - +83.2
+     - 0
+     - +12.3
+     - 0 after detailed route
+     - 0
+     - 9,880.0 (own cells)
+   * - signoff-top-30
+     - ``tqr_engine``
+     - scoreboard-2, 900 MHz on the same layout: SIGNOFF FAIL on ``levels`` alone; ``--record``
+     - +194.2
+     - 0
+     - +12.3
+     - 0 after detailed route
+     - 0
+     - 9,880.0 (own cells)
