@@ -8,7 +8,7 @@ places 32 copies in a column of strips, each between the NoC router row
 the chip, and the partition for timing through the hierarchy or a rebuild of
 the top.
 
-The figures below come from release-1.6 (commit RELEASE_COMMIT): its sign-off
+The figures below come from release-1.5 (commit 4c2aa24): its sign-off
 runs of both grades and the hand-off folders that it wrote.
 
 Release 1.6
