@@ -8,7 +8,7 @@ places 32 copies in a column of strips, each between the NoC router row
 the chip, and the partition for timing through the hierarchy or a rebuild of
 the top.
 
-The figures below come from release-1.5 (commit 4c2aa24): its sign-off
+The figures below come from release-1.6 (commit af33605): its sign-off
 runs of both grades and the hand-off folders that it wrote.
 
 Release 1.6
@@ -223,11 +223,11 @@ partition's folder. ``make handoff`` fails on any of these:
 - a constraint gap, such as a port without delay, an unclocked register, an
   unconstrained endpoint or a loop
 
-In release-1.5 the timer of the reports reads the worst setup at SS 6.9 ps
-below sign-off's timer in the partition and 0.2 ps below it at the top,
+In release-1.6 the timer of the reports reads the worst setup at SS 6.9 ps
+below sign-off's timer in the partition and 0.3 ps below it at the top,
 and the worst hold at FF within 0.1 ps. The manifest gives both.
 
-.. list-table:: Worst slack in the functional mode (release-1.5)
+.. list-table:: Worst slack in the functional mode (release-1.6)
    :header-rows: 1
 
    * - Level
@@ -238,14 +238,14 @@ and the worst hold at FF within 0.1 ps. The manifest gives both.
      - Hold at FF, sign-off (ps)
    * - ``tqr_engine``
      - 1000 MHz
-     - +23.8
-     - +24.0
+     - +82.9
+     - +83.2
      - +12.3
      - +12.3
    * - ``tqr_engine``
      - 900 MHz
-     - +90.4
-     - +90.6
+     - +193.9
+     - +194.2
      - +12.3
      - +12.3
    * - ``tqr_slice``
@@ -651,8 +651,8 @@ grade, and 100 MHz in scan shift. The timing views carry the clock latency
 as minimum and maximum clock tree path tables on ``clk``, and serve both
 grades. The port delays of the constraints count from the mean arrival at
 the registers, and sign-off holds every port register within 5% of the
-period (50 ps at 1000 MHz) of that mean at each corner. In release-1.5 the
-farthest of the top's 801 port registers lay 24.4 ps from it at SS, and the
+period (50 ps at 1000 MHz) of that mean at each corner. In release-1.6 the
+farthest of the top's 801 port registers lay 29.3 ps from it at SS, and the
 farthest of the partition's 10.6 ps. The layout's repair on the routed
 database moves a port register's clock pin to a nearby leaf of its tree
 when it lies more than 30 ps from that mean (record scoreboard-1).
@@ -667,19 +667,19 @@ when it lies more than 30 ps from that mean (record scoreboard-1).
      - Sign-off mean (ps)
    * - ``tqr_engine``
      - SS
-     - 209.6
-     - 457.3
-     - 440.1
+     - 244.4
+     - 481.1
+     - 431.9
    * - ``tqr_engine``
      - TT
-     - 156.8
-     - 346.6
-     - 325.5
+     - 192.3
+     - 374.0
+     - 329.9
    * - ``tqr_engine``
      - FF
-     - 125.6
-     - 284.3
-     - 261.4
+     - 162.2
+     - 313.0
+     - 272.0
    * - ``tqr_slice``
      - SS
      - 167.9
@@ -727,16 +727,16 @@ assumptions:
      - Worst drop
    * - ``tqr_engine``
      - 1000 MHz
-     - 115.88
+     - 116.25
      - 98.95
-     - 1.273
-     - 1.43% (10.00 mV)
+     - 1.270
+     - 1.42% (9.95 mV)
    * - ``tqr_engine``
      - 900 MHz
-     - 104.35
+     - 104.68
      - 89.11
-     - 1.273
-     - 1.29% (9.02 mV)
+     - 1.270
+     - 1.28% (8.98 mV)
    * - ``tqr_slice``
      - 1000 MHz
      - 3.21
@@ -751,7 +751,7 @@ assumptions:
      - 0.23% (1.58 mV)
 
 Leakage needs no activity, so it is taken from the hand-off timing sessions
-(release-1.5), and is the same at both grades. The partitions' timing views carry no power, so the engine's
+(release-1.6), and is the same at both grades. The partitions' timing views carry no power, so the engine's
 figure adds eight partitions to the top's.
 
 .. list-table:: Leakage
@@ -764,9 +764,9 @@ figure adds eight partitions to the top's.
      - Engine (mW)
    * - SS
      - 0.114
-     - 0.690
+     - 0.680
      - 1.160
-     - 2.762
+     - 2.752
    * - TT
      - 0.010
      - 0.100
@@ -794,7 +794,7 @@ shift at up to 100 MHz and at 0 in functional operation. The shift mode
 times ``scan_en`` itself with 40% of the 10 ns period outside. The clock gates take
 their test enable from ``scan_en``, so every flop shifts.
 
-.. list-table:: Chains (release-1.5)
+.. list-table:: Chains (release-1.6)
    :header-rows: 1
 
    * - Chains
@@ -807,7 +807,7 @@ their test enable from ``scan_en``, so every flop shifts.
      - 2,178
      - 2,214
    * - 16 to 23
-     - 1,364 (16) or 1,365
+     - 1,365 (16, 18 and 21) or 1,366
      - equal to the length
 
 Scan flops have only an inverted output, so every flop inverts. The

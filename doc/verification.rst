@@ -656,6 +656,14 @@ has proved:
 
 Other gaps:
 
+- The interface's bound of 4 cycles from a completion to the next dispatch
+  rests on stream writes waiting on a bank at most until 2 cycles before a
+  completion cycle. A probe in a scratch copy of the chain bench (not
+  committed) saw that for all four kernel kinds; no proof backs it, and
+  the chain bench checks the bound in its own matrices only. The chain
+  bench reads the engine's internal dispatch and completion signals, so it
+  runs on the RTL only.
+
 - The RTL runs in the project's simulator and in sign-off's, which both
   follow what a called function reads. A fault that only an event-driven
   simulator of the IEEE 1800 kind shows was found in the scoreboard by a
@@ -664,7 +672,7 @@ Other gaps:
 - The bench's runs miss sign-off's 40 s for all runs together. With
   ``test=late``, which stands in for ``test=onetile``'s 0.3 s, the twelve
   runs took 40 s to 47 s in the top's runs of record scoreboard-1, and
-  58 s in the top's function checks of record scoreboard-2, after the
+  52 s to 58 s in the top's runs of records scoreboard-2 and release-1.6, after the
   case gained eight 3x2 matrices; sign-off notes that gate runs and
   mutants slow down. The case's matrices are what the panel check needs. Before it the runs took
   25.1 s to 32.7 s in all in the top's bench check,

@@ -32,7 +32,8 @@ signoff-top-25 and -26 its runs of the fixed top on the working build.
 signoff-slice-22 and -23, signoff-top-27 and -28 and own-checks-13 come
 from release-1.5. scoreboard-2 is the arrival check started from the input
 port's report of a tile's last beat, and signoff-top-29 and -30 its runs of
-the new top on the working build.
+the new top on the working build. signoff-slice-24 and -25, signoff-top-31
+and -32 and own-checks-14 come from release-1.6.
 
 .. list-table::
    :header-rows: 1
@@ -793,3 +794,48 @@ the new top on the working build.
      - 0 after detailed route
      - 0
      - 9,880.0 (own cells)
+   * - signoff-slice-24
+     - ``tqr_slice``
+     - release-1.6, 1000 MHz: SIGNOFF PASS with the release bars, hand-off folder
+     - +43.2
+     - 0
+     - +12.0
+     - 0 after detailed route
+     - 0
+     - 3,563.6
+   * - signoff-slice-25
+     - ``tqr_slice``
+     - release-1.6, 900 MHz on the same layout: SIGNOFF PASS with the release bars
+     - +154.2
+     - 0
+     - +12.0
+     - 0 after detailed route
+     - 0
+     - 3,563.6
+   * - signoff-top-31
+     - ``tqr_engine``
+     - release-1.6, 1000 MHz: SIGNOFF PASS with the release bars, ``lock``, ``levels`` and ``record`` judged, hand-off folders
+     - +83.2
+     - 0
+     - +12.3
+     - 0 after detailed route
+     - 0
+     - 9,880.0 (own cells)
+   * - signoff-top-32
+     - ``tqr_engine``
+     - release-1.6, 900 MHz on the same layout: SIGNOFF PASS with the release bars
+     - +194.2
+     - 0
+     - +12.3
+     - 0 after detailed route
+     - 0
+     - 9,880.0 (own cells)
+   * - own-checks-14
+     - both
+     - release-1.6: scan flush, flat timing and clock report at both periods, four-state reset, floorplan, edge and seam checks
+     - +36.1 (flat, 1000 MHz)
+     - 0 (flat)
+     - +12.3 (flat, FF)
+     -
+     - 0 seam markers in 66 windows along the seam
+     -
