@@ -245,3 +245,7 @@ word that waited 3 cycles or more still put the offer behind the dispatch.
 The arrival check now starts from the input port's report of the tile's
 last beat and holds the dispatch until the offer (*Yser-TQR engine
 specification*, Dispatch; record scoreboard-2).
+
+A review of that change after release 1.6 showed no fault in the RTL. Its
+findings on the tests were answered with two directed tests of the landing
+report (record review-3).

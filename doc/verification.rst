@@ -91,8 +91,20 @@ Unit benches
 
 The scoreboard's unit bench drives ``tile_valid`` alone, so it runs the
 scoreboard with its parameter ``LANDING`` off, where the arrival check
-starts from ``tile_valid``; the engine sets it, and the engine's benches
-cover the check's start from the input port's landing report.
+starts from ``tile_valid``. Two directed tests cover the landing report
+(``tests/unit/run_landing_units.sh``, in ``make test-units``):
+
+- the input port reports three good tiles, one of them with bank 7 held
+  for 10 cycles after its last beat, each in the cycle after its last beat
+  and before its ``tile_valid``, and no short, long or duplicate packet;
+- the scoreboard with ``LANDING`` on dispatches GEQRT(0) 5 cycles after the
+  report from idle, and puts TSQRT(1,0), whose tile lands 8 cycles before
+  GEQRT(0) completes and is written 3 cycles after it, ahead of the waiting
+  UNMQR(0,1) and after the write.
+
+An input port that reports any ``tlast`` of a tile body fails the first,
+and a scoreboard that holds the dispatch only in the offer's own cycle
+fails the second (``make bad-bench``).
 
 The input port's unit bench checks the behaviour of release 1.2: a
 configuration while tiles are outstanding is dropped with code 8, a
@@ -663,6 +675,13 @@ Other gaps:
   the chain bench checks the bound in its own matrices only. The chain
   bench reads the engine's internal dispatch and completion signals, so it
   runs on the RTL only.
+- The dispatch hold while an offer waits for the tile's last word
+  (``offer_late``) mattered in no engine-level run: with it removed, the
+  chain bench, the late sweep and a scratch stress bench of 360 matrices
+  still passed (record review-3). By a reading of the same write bound, a
+  last word waits past the dispatch after a completion only for a tile that
+  landed too late for the rule to apply; no proof backs it. Only the
+  scoreboard's directed landing test fails without the hold.
 
 - The RTL runs in the project's simulator and in sign-off's, which both
   follow what a called function reads. A fault that only an event-driven

@@ -33,7 +33,8 @@ signoff-slice-22 and -23, signoff-top-27 and -28 and own-checks-13 come
 from release-1.5. scoreboard-2 is the arrival check started from the input
 port's report of a tile's last beat, and signoff-top-29 and -30 its runs of
 the new top on the working build. signoff-slice-24 and -25, signoff-top-31
-and -32 and own-checks-14 come from release-1.6.
+and -32 and own-checks-14 come from release-1.6, and review-3 is the
+review of the change after that release.
 
 .. list-table::
    :header-rows: 1

@@ -25,7 +25,8 @@ the other cases came out of the generator unchanged. On the RTL of commit
 
 The new chain bench (``tests/bench/run_chain.sh``, 3x4 matrices whose tile
 (2,0) is sent to land 2 to 17 cycles before TSMQR(1,0,2) completes, tile
-(1,1) held back) failed on the same RTL once with trace on and once with
+(1,1) held back; the port's back-pressure makes it land 4 to 11 cycles
+before the completion, or up to 17 after it) failed on the same RTL once with trace on and once with
 trace off::
 
     ERROR cycle 175447: TSMQR(1,0,3) dispatched at 175447 ahead of TSQRT(2,0), which was ready with its tiles present since cycle 175447

@@ -15,6 +15,7 @@ test-units:
 	tests/unit/run_fp_units.sh
 	tests/unit/run_slice_unit.sh
 	tests/unit/run_io_units.sh
+	tests/unit/run_landing_units.sh
 	tests/unit/run_engine_smoke.sh
 
 # Sign-off's function checks on the sources; a miss listed in tb/pending leaves the verdict open.
@@ -122,6 +123,8 @@ bad-inputs: bad-bench bad-bench-busy bad-scan bad-flat bad-clock bad-floorplan b
 # stale top-tile count, one that leaves an arriving tile's kernel to the scan, one that dispatches
 # past an arriving kernel's offer (under the offset sweep of test=late), one whose arrival check
 # starts once the tile's last word is written (under test=late and the chain bench), one that
+# holds the dispatch only in the offer's cycle (under the scoreboard's landing test), an input port
+# that reports a landing at any tlast (under its landing test), one that
 # dispatches into a full output buffer, FMAs that miscount the
 # addend's trailing zeros, and a scale multiplier whose zero test reads exponent 1
 bad-bench:
@@ -158,6 +161,12 @@ bad-bench:
 	    env RTL_DIR=$(BAD)/bench/rtl_land BENCH_DIR=$(BAD)/bench/out_land tests/bench/run_bench.sh late
 	$(EXPECT_FAILURE) "chain bench, panel tile whose last word waits" "TSMQR[(]1,0,3[)] dispatched at [0-9]+ ahead of TSQRT[(]2,0[)]" $(BAD)/bench/land_chain.log \
 	    env RTL_DIR=$(BAD)/bench/rtl_land BENCH_DIR=$(BAD)/bench/out_land_chain tests/bench/run_chain.sh
+	python3 tests/bad_inputs/land_on_any_tlast.py rtl $(BAD)/bench/rtl_any_tlast
+	$(EXPECT_FAILURE) "input port landing test, report at any tlast" "report of tile [0-9]+, expected -1" $(BAD)/bench/any_tlast.log \
+	    env RTL_DIR=$(BAD)/bench/rtl_any_tlast BUILD_DIR=$(BAD)/bench/out_any_tlast tests/unit/run_landing_units.sh
+	python3 tests/bad_inputs/drop_late_hold.py rtl $(BAD)/bench/rtl_late_hold
+	$(EXPECT_FAILURE) "scoreboard landing test, no hold while the offer is late" "UNMQR[(]0,1[)] dispatched at [0-9]+ ahead of TSQRT[(]1,0[)]" $(BAD)/bench/late_hold.log \
+	    env RTL_DIR=$(BAD)/bench/rtl_late_hold BUILD_DIR=$(BAD)/bench/out_late_hold tests/unit/run_landing_units.sh
 	python3 tests/bad_inputs/ignore_trace_room.py rtl $(BAD)/bench/rtl_room
 	$(EXPECT_FAILURE) "bench, full trace queue in test=upper" "TSQRT[(]5,0[)] dispatched at [0-9]+ while the trace queue was full" $(BAD)/bench/room.log \
 	    env RTL_DIR=$(BAD)/bench/rtl_room BENCH_DIR=$(BAD)/bench/out_room tests/bench/run_bench.sh upper
