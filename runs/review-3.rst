@@ -43,6 +43,10 @@ Findings and what was done:
      - The chain bench's offsets 2 to 9 land at or after TSMQR(1,0,2)'s completion, because the port's back-pressure moves the tile's tail; no landing 1 to 3 cycles before it is produced. Commit 0da6cd7's message says the tile lands 2 to 17 cycles before
      - The bench prints each achieved landing. The verification notes and record scoreboard-2 give the achieved range (4 to 11 cycles before, or up to 17 after); the commit message stays as written
 
+After the new tests, ``make bad-bench`` made all 19 bad inputs fail as
+they must, and CI passed on a clean clone of commit bb31d88 with an empty
+home folder in 795 s.
+
 Not run by the review: gate-level or equivalence runs, long
 ``m_axis_tready`` stalls, the 6-cycle dispatch from idle in the middle of
 a matrix, matrices larger than 8x8. The new tests change no RTL, so the
