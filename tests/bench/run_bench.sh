@@ -8,24 +8,11 @@ cd "$(dirname "$0")/../.."
 test=$1
 shift
 build=${BUILD:-build/flow}
-platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 out=${BENCH_DIR:-$build/bench}/$test
 mkdir -p "$out"
 
 # SOURCES
-# The RTL takes the kit's clock gate from its sequential models. RTL_DIR stands in for rtl/ and
-# TB_DIR for tb/, as for a patched copy of either.
-rtl_dir=${RTL_DIR:-rtl}
-tb_dir=${TB_DIR:-tb}
-{
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' | sed "s|^rtl/|$rtl_dir/|"
-    echo "$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-    ls "$tb_dir"/models/*.sv
-    echo "$tb_dir/tqr_tb.sv"
-} > "$out/files.f"
-while read -r file; do
-    [ -f "$file" ] || { echo "bench $test: missing $file"; exit 1; }
-done < "$out/files.f"
+tests/bench/sources.sh "$out/files.f" "${TB_DIR:-tb}/tqr_tb.sv"
 
 # RUN
 # Registers and memories start from random values, as in the sign-off bench.

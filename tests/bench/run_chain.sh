@@ -5,19 +5,9 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 build=${BUILD:-build/flow}
-platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 out=${BENCH_DIR:-$build/chain}
-rtl_dir=${RTL_DIR:-rtl}
 mkdir -p "$out"
-{
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' | sed "s|^rtl/|$rtl_dir/|"
-    echo "$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-    ls tb/models/*.sv
-    echo tests/bench/chain_tb.sv
-} > "$out/files.f"
-while read -r file; do
-    [ -f "$file" ] || { echo "chain: missing $file"; exit 1; }
-done < "$out/files.f"
+tests/bench/sources.sh "$out/files.f" tests/bench/chain_tb.sv
 
 status=0
 for trace in 1 0; do
